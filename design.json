@@ -1,0 +1,95 @@
+{
+  "top": "bcr_engine",
+  "files": [
+    "rtl/bcr_pkg.sv",
+    "rtl/bcr_ahb_regs.sv",
+    "rtl/bcr_cdc.sv",
+    "rtl/bcr_cdc_channel.sv",
+    "rtl/bcr_clock_gate.sv",
+    "rtl/bcr_dec_code128.sv",
+    "rtl/bcr_dec_code39.sv",
+    "rtl/bcr_dec_delay.sv",
+    "rtl/bcr_dec_ean.sv",
+    "rtl/bcr_dec_front.sv",
+    "rtl/bcr_dec_i2of5.sv",
+    "rtl/bcr_edge_locator.sv",
+    "rtl/bcr_edge_store.sv",
+    "rtl/bcr_edge_writer.sv",
+    "rtl/bcr_engine.sv",
+    "rtl/bcr_reset_sync.sv",
+    "rtl/bcr_result_tx.sv",
+    "rtl/bcr_sequencer.sv",
+    "rtl/bcr_sram_256x32.sv",
+    "rtl/bcr_sram_64x256.sv",
+    "rtl/bcr_sync.sv",
+    "rtl/bcr_tile_rx.sv",
+    "rtl/bcr_vote.sv",
+    "rtl/bcr_width_quantizer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "bcr_engine_tb",
+    "files": [
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/models/fakeram7_64x256.sv",
+      "tb/bcr_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bcr_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bcr_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_lane_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

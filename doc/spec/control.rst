@@ -1,0 +1,176 @@
+Clocks, resets and control
+==========================
+
+The control units hold the engine together: the tile receiver fills the tile banks, the sequencer runs
+the batches of scanlines and hands the edge lists between the lanes and the edge store, and the register
+file on ``hclk`` talks to the core through ``bcr_cdc``. This part describes them, together with the clocks,
+resets and modes that they implement.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 10.0 ns
+     - Everything but the register file and the ``hclk`` half of ``bcr_cdc``
+   * - ``hclk``
+     - 2.5 ns
+     - 10.0 ns
+     - ``bcr_ahb_regs`` and the ``hclk`` half of ``bcr_cdc``
+
+The two clocks are asynchronous. In function mode ``scan_en`` and ``scan_mode`` are 0. In shift mode both
+are 1, every clock gate is open through its test enable (``scan_en``), and ``rst_n`` drives the core
+reset directly, bypassing its synchronizer.
+
+Each lane, each of the eight decoders and the vote unit runs on its own gated clock from
+``bcr_clock_gate``. The lanes open their gate during ``rst`` themselves. The decoders' and the vote unit's
+gates are opened during ``rst`` by the top, because their own enables come from flip-flops that only the
+reset defines.
+
+Resets
+------
+
+``rst_n`` is synchronized in ``bcr_reset_sync`` by two flip-flops on assertion and release. Their output is
+``rst_early``, and ``rst`` is ``rst_early`` one cycle later. ``tile_ready`` and ``res_valid`` clear on
+``rst_early``, everything else on ``rst``, so the two link outputs are already 0 in the cycle before the
+core resets. Counting from the ``clk`` edge that first samples ``rst_n`` low, ``rst_early`` is 1 after the
+second edge, the link outputs fall at the third and the core resets at the fourth.
+
+``hresetn`` is released synchronously by the SoC and used without a synchronizer as the synchronous reset
+of the ``hclk`` domain, so a transfer in the first ``hclk`` cycle after it is served.
+
+What each reset alone does at the ports is in :doc:`../interface`. Inside, the interplay is carried by two
+flags:
+
+* ``config_request`` (``clk``), set by ``rst`` and cleared when the core captures a configuration. It
+  crosses into ``hclk`` as a level, so even a one-cycle ``rst`` pulse is seen, and the register file sends
+  its configuration while it is set.
+* ``config_pending`` (``hclk``), set by ``hrst``, by every configuration write and by ``config_request``,
+  and cleared when a transfer starts.
+
+Tile receiver
+-------------
+
+``bcr_tile_rx`` registers every input of the tile link at the north edge. A beat goes from the input
+register either straight to the bank write port or, when it cannot be written yet, into a two-entry skid
+buffer. ``tile_ready`` is a flip-flop, so a beat can arrive two cycles after the receiver decides to stop
+(one for ``tile_ready``, one for the input register), and the skid buffer holds these two.
+
+The receiver writes a beat one cycle after it arrives, at the bank and address that ``bank_of`` and
+``bank_address_of`` give for its row and word. Beat 0 of a tile is written only while the sequencer's
+``accept_enable`` and the configuration allow a new tile (see :doc:`../interface`). To keep ``tile_ready``
+low already in the cycle after a tile's last beat, the receiver follows the link's own beat count from the
+port, and at a tile boundary ``tile_ready`` also needs the start conditions. ``tile_loaded`` pulses one
+cycle after the receiver presents the last beat to the banks, and the tile counts as open until then, so no configuration can be
+applied under a tile that is still being written.
+
+Sequencer
+---------
+
+``bcr_sequencer`` scans a loaded tile in ``BATCHES = ceil(15 / LANES)`` batches. Batch ``b`` gives line
+``b * LANES + j`` to lane ``j`` while that line exists, so at four lanes the last batch carries lines 12 to
+14 and lane 3 is idle. For each lane with a line, the sequencer asks ``bcr_line_setup`` for the line's start
+and step and pulses that lane's ``line_start`` when they arrive. The lanes therefore start a few cycles
+apart, and the parameter bus is shared.
+
+The two edge lists alternate between batches. A batch starts only when its list is free, and a list is
+free from its ``list_released`` until a batch starts on it. When every lane of the batch has reported
+``line_done``, the sequencer pulses ``batch_ready`` to the edge store with the batch's descriptor: the list,
+a mask of the lanes that carried a line, each lane's record count (0 for an idle lane and for a line that
+missed the tile), each lane's line index, the tile tag and whether the batch is the tile's last. The
+record count of every region is rewritten for every batch, so an idle lane's region, which still holds a
+line of an earlier batch, is never decoded again.
+
+``accept_enable`` returns the tile banks to the receiver once every lane of the last batch has stopped
+reading them (``lane_reading`` low, looked at three cycles after the last ``line_start``, because the lanes
+may raise it one cycle late). The next tile's load then overlaps the last batch's edge writing and the
+decoding of the last batches.
+
+A tile counts as in the engine from ``tile_loaded`` until all eight decoders have passed the last line of
+the tile's last batch. This gives ``STATUS.busy`` and, with the receiver's open tile, the condition under
+which the core applies a new configuration.
+
+Edge-list ownership model
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ping-pong of the two lists was model-checked before the sequencer was written, with
+``model/murphi/edge_lists.m`` (``make model``). The model has two lanes, three lines (so the second batch
+leaves lane 1 idle), both lists, up to two records a line and tile tags modulo 2. Every pulse of the RTL
+is a one-entry message slot, a message that its receiver does not expect is an error, and the decoders'
+back-pressure is the free interleaving of the two stream rules. It explores 1.8 million states in about
+ten seconds and checks:
+
+* ownership: no lane writes a list that the reader streams or that waits for it,
+* data: every record decoded was written for the batch and line being decoded, so no stale region is
+  read,
+* order: the reader receives the batches in tile and batch order,
+* deadlock: some rule is always enabled.
+
+Four fault switches, each turned on by its own run of ``make model``, show that each check fails when it
+should: keeping an old record count when a lane reports 0 records (data), starting a batch before its list
+is released (ownership), losing a ``list_released`` that arrives while lanes run (deadlock) and advancing
+the tile tag when the last batch starts instead of when it is handed over (order).
+
+The first run of the model found that a second ``list_released`` could overwrite the first in its slot.
+The RTL registers every pulse in the cycle after it, and a list takes several cycles to stream, so the
+sequencer keeps one free flag per list and sets it from the pulse directly. The model states this as a
+sender that waits while its slot is full. The model leaves out the record contents, the line setup, the
+tile banks and resets, and it takes the edge store's queue of two descriptors as the sequencer's one-entry
+hand-over slot plus the list being streamed, which the ping-pong cannot exceed.
+
+Clock-domain crossing
+---------------------
+
+``bcr_cdc`` carries the configuration (15 bits: enable, edge threshold, symbology enables) to the core and a
+status snapshot (the five counters, configured, busy, and three event flags) to the register file. Each
+direction is a ``bcr_cdc_channel``: a four-phase handshake with held data, its request and acknowledge each
+passing a ``bcr_sync``. The source loads the held data and raises the request in one cycle, only when the
+previous handshake has fully ended, and the destination takes the data in the cycle after it sees the
+synchronized request rise. The data buses are timed with ``set_max_delay`` of 1.0 ns and no hold check,
+because the request reaches the destination two flip-flops after the data is stable.
+
+Only the request is reset. The held data is never reset, so a reset in mid-handshake cannot hand the
+destination a half-reset word. The acknowledge follows the synchronized request in every cycle, also
+during the destination's reset, so a reset of the destination never cuts a handshake. A reset of the
+source can cut a request after one cycle. The destination then still takes the (unchanged) held data and
+acknowledges it, so after its reset the source waits a fixed time before loading new data: 8 ``hclk``
+cycles for the configuration and 24 ``clk`` cycles for the status. By then the cut request has passed
+the destination and its acknowledge has returned. The longest such tail is three destination cycles for
+the request to pass the synchronizer and be acknowledged, plus three source cycles for the acknowledge
+to return, which is about 11.5 ns for the configuration and 13 ns for the status, against at least
+20 ns and 24 ns of waiting.
+
+The core holds a captured configuration until the engine is empty (no open tile in the receiver, no tile
+in the engine) and then applies it in one cycle. While it waits, the receiver starts no new tile. After
+``rst`` the core has no configuration, so the receiver keeps ``tile_ready`` at 0 until the first one
+arrives, which it applies at once because the engine is empty.
+
+The status source sends continuously, about one snapshot every 25 ns. The core's event pulses (result
+sent, protocol error, overflow) are collected in sticky flags that travel with the next snapshot and set
+the ``IRQ_STATUS`` bits when it is captured. While the core is in reset, a synchronized copy of ``rst``
+clears the register file's copy of the status.
+
+The synchronizer flip-flops are ``sync_stage1`` and ``sync_stage2`` inside every ``bcr_sync`` instance
+(``u_sync*``), which the flow keeps out of the ends of the scan chains.
+
+What was run
+~~~~~~~~~~~~
+
+``tests/unit/control/run.sh`` runs a unit testbench of the register file and ``bcr_cdc`` in the
+simulator, with ``hclk`` drifting against ``clk`` so that the reset loops meet many phases. It checks the
+reset values, byte and halfword writes, a transfer in the first cycle after ``hresetn``, the configuration
+waiting for an idle engine, counters, interrupts, ``rst`` alone, a one-cycle ``rst``, ``hresetn`` alone,
+``hresetn`` and ``rst`` at every cycle of a configuration transfer (the core must only ever hold a whole
+configuration that the register file has held) and ``rst`` at every cycle of a status transfer (a
+snapshot must never mix two). It passes, and it fails on a copy whose held data is reset by ``hrst`` and
+on a copy in which ``rst`` does not set ``config_request``. It does not fail on a copy without the settle
+wait: in a zero-delay simulation the capture of a cut request always lands before the reload, so that wait
+rests on the timing argument above.
