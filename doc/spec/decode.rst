@@ -1,0 +1,356 @@
+Decoders, vote and result stream
+================================
+
+Eight decoders read the element streams of the edge store: one decoder per symbology family (EAN and
+UPC, Code 128, Code 39, Interleaved 2 of 5) on the forward stream and the same four on the reverse
+stream. A decoder only reads symbols that run forward in its own stream, so a symbol printed the other
+way round is found by its twin on the reverse stream. Each decoder reports at most one candidate per line,
+after verifying the check digit. The vote unit collects the candidates of a tile in a 64-entry table and
+sends a string on the result stream once three distinct lines of the tile have read it.
+
+The reference model is ``model/decode.py`` (``decode_line``) and ``model/vote.py`` (``vote_tile``,
+``packets``). It works element by element with the same integer comparisons as the RTL, so its
+candidates and results are exact, not approximate.
+
+Element window and module counting
+----------------------------------
+
+A decoder keeps the last few element widths of the current line in a shift register (the window), newest
+first, so :math:`w_0` is the element just received and :math:`w_j` the one :math:`j` elements earlier.
+Widths are in sixteenths of a pixel. A width above 4095 is clamped to 4095, which is longer than any line,
+so the arithmetic works on 12-bit widths. Elements of an earlier line never enter a test: the window
+counts the elements of the current line and a test that needs :math:`n` elements is false until there
+are :math:`n`.
+
+Every element closes a window, and every window is classified as a character, start pattern, guard or stop
+in a fixed pipeline, whether or not the state machine behind it needs the result. The state machine then
+takes what it needs at the right element. This keeps the rate at one element per cycle with no stall
+inside a line.
+
+Module counts come from edge-to-similar-edge distances, the sum of two neighbouring widths
+:math:`t = e_k + e_{k+1}`, over the character width :math:`T` (the sum of its elements) and the frame of
+the symbology, :math:`F` modules (7 for EAN and UPC, 11 for Code 128). The count is
+:math:`m = \mathrm{round}(F t / T)`, computed without division as the :math:`m` with
+
+.. math::
+
+   (2m - 1)\,T \le 2F t < (2m + 1)\,T
+
+A distance below 1.5 modules or above the largest legal count (5 for EAN, 7 for Code 128) makes the
+character invalid. Code 39 and Interleaved 2 of 5 classify each element as narrow or wide against a
+fixed fraction of the character width instead.
+
+Quiet zones and start patterns
+------------------------------
+
+Each start pattern must follow a light element of at least a given width, measured against the start
+pattern itself. The bounds below are wider than any light element inside a valid symbol of the same
+symbology, so a start match anywhere restarts decoding without harm: a decoder that was following a
+false start in the noise before a symbol is reset by the symbol's own start.
+
+============================  ==============================  ============================================
+Symbology                     Start pattern                   Quiet zone :math:`q` before it
+============================  ==============================  ============================================
+EAN and UPC                   bar, space, bar, each at most   :math:`q \ge 2G`, :math:`G` the guard's width
+                              half the guard's width          (6 modules)
+Code 128                      Start A, B or C (values 103 to  :math:`2q \ge T`, :math:`T` the start
+                              105) as a character             character's width (5.5 modules)
+Code 39                       ``*`` as a character            :math:`3q \ge T` (4 to 5 narrow modules)
+Interleaved 2 of 5            four elements, each at most     :math:`2q \ge 3S`, :math:`S` the width of the
+                              half their sum                  four (6 modules)
+============================  ==============================  ============================================
+
+Only the leading quiet zone is checked. A symbol cut by the tile edge at its far end fails on its stop or
+end guard, except Code 128, where a symbol is accepted at the first six elements of its stop pattern.
+
+Once a decoder has found a complete symbol with a good check digit, it ignores the rest of the line.
+
+EAN-13, EAN-8 and UPC-A
+-----------------------
+
+Characters
+~~~~~~~~~~
+
+A character has four elements :math:`e_1 \dots e_4` and 7 modules. The decoder counts
+:math:`t_1 = e_1 + e_2` and :math:`t_2 = e_2 + e_3` in modules (2 to 5) and looks up the digit and its
+parity class, L (odd, also used by the right half) or G (even). Four pairs are ambiguous and are told
+apart by :math:`u = e_2 + e_4`: the bars are narrow when :math:`7u < 4T`.
+
+======  ======  ======  ======  ======
+t1      t2 = 2  t2 = 3  t2 = 4  t2 = 5
+======  ======  ======  ======  ======
+2       6 L     0 G     4 L     3 G
+3       9 G     2/8 L   7/1 G   5 L
+4       9 L     8/2 G   1/7 L   5 G
+5       6 G     0 L     4 G     3 L
+======  ======  ======  ======  ======
+
+Where two digits are given, the first applies when the bars are narrow.
+
+Symbol
+~~~~~~
+
+After the start guard the state machine counts elements from 1. The left half gives a character at
+elements 4, 8, 12, 16, 20 and 24. Both EAN-8 and EAN-13 stay open until the centre guard decides:
+
+* At element 21, when the four characters so far are all of class L and the centre-guard test passes on
+  the window ending there, the symbol is EAN-8 and the right half starts. A failed fifth character only
+  closes the EAN-13 reading.
+* Otherwise, at element 24 the six parities of the left half must form one of the ten EAN-13 patterns
+  (first character L), which give the first digit, and the centre-guard test must pass at element 29.
+
+The centre-guard test takes the 9-element window of the last left character (:math:`C`, four elements)
+and the guard (:math:`S`, five elements) and requires :math:`2S \ge C` and :math:`14S \le 13C`, the guard
+being 3.5 to 6.5 modules. The right half then gives a class-L character every four elements (4 in EAN-8,
+6 in EAN-13), and three elements after the last one the end-guard test on the 7-element window (character
+:math:`C`, guard :math:`S` of three elements) requires :math:`14S \ge 3C` and :math:`14S \le 9C`.
+
+=====================  ========================
+First digit            Parity of the left half
+=====================  ========================
+0                      LLLLLL
+1                      LLGLGG
+2                      LLGGLG
+3                      LLGGGL
+4                      LGLLGG
+5                      LGGLLG
+6                      LGGGLL
+7                      LGLGLG
+8                      LGLGGL
+9                      LGGLGL
+=====================  ========================
+
+The check sum runs one character at a time, modulo 10: characters 1, 3 and 5 of each half count three
+times, the others once, and the first digit of EAN-13 once. The symbol is good when the sum is 0.
+An EAN-13 whose first digit is 0 is reported as UPC-A with the other 12 digits when UPC-A is enabled in
+SYMBOLOGY_ENABLE, and as EAN-13 otherwise (if that is enabled).
+
+Code 128
+--------
+
+A character has six elements and 11 modules. The four distances :math:`t_1 \dots t_4` in modules (2 to 7)
+identify the symbol value 0 to 105 by the symbology's standard table, and the first six elements of the
+stop pattern give value 106. Every other combination is invalid.
+
+From the start character, the state machine takes a value every six elements. A value is interpreted only
+when the next value arrives, so the last value before the stop, the check character, never enters the
+text. Interpretation follows the current code set:
+
+* Code set A: 0 to 63 give ASCII 32 to 95, 64 to 95 give ASCII 0 to 31.
+* Code set B: 0 to 95 give ASCII 32 to 127.
+* Code set C: 0 to 99 give two digits.
+* CODE A, CODE B and CODE C (101, 100, 99 as the set defines them) switch the set, SHIFT (98 in sets A
+  and B) reads the next value in the other of A and B, and FNC1 to FNC4 produce no character.
+
+The check is :math:`(v_0 + \sum_{i \ge 1} i\,v_i) \bmod 103`, :math:`v_0` being the start value. Its
+products are formed in a four-stage pipeline beside the state machine (the product, a fold using
+:math:`128 \equiv 25 \pmod{103}`, the subtraction of a multiple of 103, and the accumulation), well
+within the six elements until the next value. At the stop, the sum so far must equal the check character. A symbol with
+more than 31 values after the start, more than 30 characters or no character at all is rejected.
+
+Code 39
+-------
+
+A character has nine elements, three of them wide. An element is wide when eight times its width exceeds
+the width of the character, which places the threshold between the narrow and the wide width for any
+ratio from 2 to 3. The pattern of wide elements is looked up in the standard table of 43 characters and
+``*``. Characters follow each other every ten elements (a gap and nine elements); the gap is not checked.
+
+As in Code 128, a character is added to the text when the next one arrives, and the check runs as the
+sum of the values modulo 43. At the closing ``*``, the sum of the data characters must equal the value of
+the last character, the check character, which is not reported. A symbol needs one data character and at
+most 30.
+
+Interleaved 2 of 5
+------------------
+
+A pair of digits has ten elements: the five bars give the first digit and the five spaces the second. An
+element is wide when ten times its width exceeds the width of the pair, and each digit must have exactly
+two wide elements of the five in the standard pattern table.
+
+From the start pattern, the state machine takes a pair every ten elements. After three pairs or more, it
+also looks at the fourth element after each pair. There the stop pattern (wide bar, narrow space, narrow
+bar, measured against the width :math:`P` of the preceding pair) followed by a light element of at least
+:math:`P/4` ends the symbol. The digits, check digit included, must give a weighted sum of 0 modulo 10,
+with weight 3 for the first digit of each pair and 1 for the second. The symbol therefore has an even
+number of digits, 6 to 30, and all of them are reported.
+
+Decoder ports
+-------------
+
+Every decoder has the same ports. A decoder takes an element in every cycle in which ``elem_valid`` is 1
+and it is not waiting on its line-end beat. In the engine, ``elem_valid`` of each decoder of a set is the
+stream's valid ANDed with the ready of the whole set, so the four decoders of a set take each element
+together.
+
+========================  ======  =====  ===========================================================
+Port                      Dir     Width  Meaning
+========================  ======  =====  ===========================================================
+``symbology_enable``      in      6      one bit per symbology code (register SYMBOLOGY_ENABLE)
+``elem_valid``            in      1      element transfer (stream valid and set ready)
+``elem_ready``            out     1      from a flip-flop; 0 while the line-end beat waits
+``elem_colour``           in      1      1 for a bar
+``elem_width``            in      15     width in sixteenths of a pixel
+``elem_first``            in      1      first element of the line
+``elem_last``             in      1      last element of the line
+``elem_empty``            in      1      the line has no element (with first and last)
+``elem_line``             in      4      line index
+``elem_tile``             in      16     tile tag
+``elem_tile_end``         in      1      the batch is the tile's last
+``line_end``              out     1      beat valid: one beat per line, sent after its last element
+``cand_valid``            out     1      the beat carries a candidate
+``line_end_tile_end``     out     1      ``elem_tile_end`` of the line
+``cand_ready``            in      1      beat accepted
+``cand_symbology``        out     3      0 EAN-13, 1 EAN-8, 2 UPC-A, 3 Code 128, 4 Code 39, 5 I2of5
+``cand_length``           out     5      characters, 1 to 30
+``cand_chars``            out     240    character :math:`i` in bits :math:`8i+7 \dots 8i`, ASCII, unused 0
+``cand_line``             out     4      line index of the beat
+``cand_tile``             out     16     tile tag of the beat
+``decoder_active``        out     1      clock-gate enable
+========================  ======  =====  ===========================================================
+
+While the line-end beat waits for ``cand_ready``, the whole decoder holds, so the candidate's text
+registers can drive ``cand_chars`` directly. A beat costs one cycle of stall at least.
+
+Vote unit
+---------
+
+Table
+~~~~~
+
+The table has 64 entries in one 64x256 SRAM. The valid bit and an 8-bit tag of every entry are held in
+flip-flops. An entry is laid out as follows:
+
+==========  =============================================================
+Bits        Field
+==========  =============================================================
+209:0       30 characters of 7 bits, character :math:`i` at :math:`7i`
+212:210     symbology
+217:213     length
+232:218     line mask, bit :math:`k` for line :math:`k`
+255:233     0
+==========  =============================================================
+
+The key is bits 217:0. The tag is the key folded onto 8 bits: tag bit :math:`b` is the XOR of the key bits
+whose index is :math:`b` modulo 8. Because a character is 7 bits wide, the fold also rotates each
+character by its position, so equal characters at different places do not cancel.
+
+Processing a candidate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The vote unit serves the eight decoders with rotating priority and takes one beat at a time. A beat
+without a candidate takes one cycle. A candidate goes through these steps, one cycle each:
+
+#. Take the beat into the candidate register.
+#. Compute its tag.
+#. Compare the tag with all 64 tags at once, giving a vector of hits among the valid entries.
+#. Read the first hit from the SRAM. With no hit, write the candidate into the first free entry with a
+   mask of its own line, or, with a full table, drop it and count it.
+#. Compare the stored key with the candidate.
+#. On a match, if the line is new to the entry, write the entry back with the line added. If the entry
+   had exactly two lines, send the result. On a mismatch (a tag collision), clear the hit and return to
+   step 4.
+
+A new string thus takes four cycles, a repeated one six, and each tag collision three more. A result
+waits in the candidate register until the result transmitter takes it.
+
+Agreement counts lines, not candidates: the same line read by both a forward and a reverse decoder, or
+read twice, counts once. The result's line mask holds the three lines that agreed. A string is sent at
+most once per tile, because an entry sends only on its third line.
+
+Clearing
+~~~~~~~~
+
+The table belongs to one tile at a time. A decoder has finished a tile when its beat of line 14 (the last
+line, always in the tile's last batch) with ``line_end_tile_end`` has been taken. From then on the vote
+unit leaves that decoder's beats, which belong to the next tile, waiting. When all eight decoders have
+finished and the vote unit is idle, which means the last candidate has been voted on and any result has
+been handed to the transmitter, all valid bits clear in one cycle and the next tile's beats are served.
+
+The table is never cleared at the tile link's handshake. The next tile is accepted while the current
+tile's last batches are still being decoded, so clearing there would drop entries that later lines of the
+same tile still need, send a string twice, or let the current tile's entries swallow the next tile's
+identical string.
+
+Throughput
+~~~~~~~~~~
+
+A tile has at most 15 lines times 8 decoders, 120 beats. With every beat a repeated candidate, the vote
+unit needs 120 times 6, 720 cycles, plus the arbitration and one clearing cycle, against the tile period
+of at least 2,400 cycles at four lanes (15 lines, 4 batches). Tag collisions add three cycles each; with
+8-bit tags and at most 64 entries they are rare, but the bound is statistical, not a guarantee.
+
+The decoders hold only while their line-end beat waits. A decoder set thus keeps up with one element a
+cycle, apart from about one cycle per line and any wait for the vote unit.
+
+Counters
+~~~~~~~~
+
+``result_count`` counts results handed to the transmitter (RESULT_COUNT), ``dropped_count`` candidates
+dropped on a full table (OVERFLOW_COUNT[31:16]), both 16 bits, saturating and cleared by ``rst``.
+``result_event`` and ``drop_event`` pulse once per event.
+
+Result stream
+-------------
+
+The result transmitter holds one result in its packet buffer and sends it as a header beat and one beat
+per eight characters. ``res_valid``, ``res_first``, ``res_last`` and ``res_data`` come straight from
+flip-flops.
+
+=========  =======================================================================
+Beat       Contents
+=========  =======================================================================
+header     [15:0] tile tag, [18:16] symbology, [23:19] length, [38:24] line mask,
+           [63:39] 0, with ``res_first``
+1 to 4     characters :math:`8m \dots 8m+7` of beat :math:`m`, character :math:`i` of
+           the beat in :math:`[8i+7:8i]`, unused 0
+=========  =======================================================================
+
+A packet has :math:`1 + \lceil L/8 \rceil` beats for :math:`L` characters, and ``res_last`` marks the
+final one. Results of one tile are sent in the order the vote unit completes them, which is free; every
+result of a tile is sent before any result of the next tile, because the table serves one tile at a time.
+
+``res_valid`` clears on ``rst_early``, one cycle before the rest of the core resets, so no beat changes
+hands at the edge where the core resets. A packet cut by the reset is left without its last beat, and the
+consumer sees that because the next packet starts with ``res_first``.
+
+Size and timing
+---------------
+
+Each unit was synthesized on its own at the slow corner against a 1.0 ns clock, with 200 ps of input and
+output delay. These are estimates of the synthesis tool before layout.
+
+================  ======  =========  ==============
+Unit              Cells   Registers  Slack (ps)
+================  ======  =========  ==============
+EAN and UPC       3,088   860        103
+Code 128          4,239   936        83
+Code 39           2,732   822        240
+I2of5             2,777   925        132
+Vote unit         4,673   973        2
+Result stream     681     353        578
+================  ======  =========  ==============
+
+The eight decoders take about 25,700 cells, the register outputs of the flops (each with an inverter)
+about half of it.
+
+Verification
+------------
+
+The model's unit test (``tests/model/test_decode.py``) encodes every symbology with ``model/symbols.py``
+and decodes it in both directions on ideal widths, rejects wrong check digits and disabled symbologies,
+and covers Code 128 set changes.
+
+The unit testbench (``tests/unit/decode/run.sh``) drives all eight decoders, the vote unit and the result
+transmitter with element streams written by ``make_streams.py``: tiles of fifteen lines with symbols of
+every family at random scale, wide-to-narrow ratio and width jitter (up to 25%), in both directions, with
+wrong check digits, random noise lines and empty lines, and every twelfth tile with eight different
+symbols on every line, which overflows the vote table, after the edge records of the sixteen tiles of the
+``orientations`` case set as the lane model gives them. It compares every line-end beat of every decoder,
+every result packet and both counters with the model, with random gaps in the streams, random
+back-pressure on the result stream and the decoders and the vote unit behind clock gates driven by their
+own enables. A second run disables EAN-8, UPC-A and Code 39. With a bar made four times as wide
+(``+corrupt``) the testbench fails, as it must.
+
+Not covered by the unit testbench: resets in mid-traffic (``rst_early`` ahead of ``rst``) and the vote
+table's clearing against the real edge store. Both are left to the engine's testbench.
