@@ -26,14 +26,21 @@ I2OF5_BY_PATTERN = {int(p, 2): d for d, p in enumerate(symbols.I2OF5)}
 MAX_CHARS = 30
 
 
+# Module count boundaries in eighths of a module: a distance of x modules counts as m when
+# BOUNDS[m - 2] <= 8 x < BOUNDS[m - 1]. Near 1.5 px a module, blur and sampling widen narrow elements and
+# narrow wide ones, so every boundary between two legal counts sits an eighth of a module closer to 3.5.
+BOUNDS = {7: [12, 21, 28, 35, 44], 11: [12, 21, 28, 35, 43, 51, 60]}
+
+
 def quantize(t, total, frame, largest):
-    """Modules of an edge distance t over a character of total width and frame modules:
-    round(frame * t / total) when it is 2 .. largest, else None."""
-    x = 2 * frame * t
-    if x < 3 * total:
+    """Modules of an edge distance t over a character of total width and frame modules, 2 .. largest,
+    else None."""
+    x = 8 * frame * t
+    bounds = BOUNDS[frame]
+    if x < bounds[0] * total:
         return None
     for m in range(2, largest + 1):
-        if x < (2 * m + 1) * total:
+        if x < bounds[m - 1] * total:
             return m
     return None
 
@@ -65,8 +72,9 @@ def ean_char(win):
     t2 = quantize(e2 + e3, total, 7, 5)
     if t1 is None or t2 is None:
         return None
-    narrow_bars = 7 * (e2 + e4) < 4 * total
     if (t1, t2) in EAN_AMBIGUOUS:
+        # bars of 3 or 5 modules in class L (1, 7 and 2, 8), of 4 or 2 modules in class G
+        narrow_bars = 7 * (e2 + e4) < (3 if t1 != t2 else 4) * total
         return EAN_AMBIGUOUS[(t1, t2)][0 if narrow_bars else 1]
     return EAN_PAIRS.get((t1, t2))
 
@@ -75,7 +83,7 @@ def ean_start(win):
     if not win.has(4) or win.dark(3) or not win.dark(0):
         return False
     guard = win.w(2) + win.w(1) + win.w(0)
-    return win.w(3) >= 2 * guard and all(2 * win.w(j) <= guard for j in range(3))
+    return 3 * win.w(3) >= 5 * guard and all(2 * win.w(j) <= guard for j in range(3))
 
 
 def ean_centre(win):
@@ -200,7 +208,7 @@ def decode_code128(elements, enable):
     for win.i in range(len(elements)):
         value = code128_char(win)
         if (value in (103, 104, 105) and win.has(7) and not win.dark(6)
-                and 2 * win.w(6) >= sum(win.w(j) for j in range(6))):
+                and 11 * win.w(6) >= 5 * sum(win.w(j) for j in range(6))):
             active, position, count, last, code_set, shift, check, text = True, 0, 0, None, value - 103, False, value - 103, ''
             continue
         if not active:
@@ -294,7 +302,7 @@ def i2of5_start(win):
     if not win.has(5) or win.dark(4) or not win.dark(3):
         return False
     guard = sum(win.w(j) for j in range(4))
-    return 2 * win.w(4) >= 3 * guard and all(2 * win.w(j) <= guard for j in range(4))
+    return 4 * win.w(4) >= 5 * guard and all(2 * win.w(j) <= guard for j in range(4))
 
 
 def i2of5_stop(win):

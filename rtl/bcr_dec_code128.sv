@@ -94,7 +94,7 @@ module bcr_dec_code128 (
   // Character width and scaled distances (stage 3)
   logic [3:0][17:0] scaled_3;
   logic [14:0]      total_3;
-  logic [12:0]      quiet_3;
+  logic [15:0]      quiet11_3;
   logic             start_shape_3;
 
   always_ff @(posedge clk) begin
@@ -103,56 +103,63 @@ module bcr_dec_code128 (
         scaled_3[j] <= ((18'(pair_2[j]) << 4) + (18'(pair_2[j]) << 2)) + (18'(pair_2[j]) << 1);
       end
       total_3 <= 15'(front_2) + 15'(back_2);
-      quiet_3 <= {quiet_2, 1'b0};
+      quiet11_3 <= ((16'(quiet_2) << 3) + (16'(quiet_2) << 1)) + 16'(quiet_2);
       start_shape_3 <= start_shape_2;
     end
   end
 
-  // Thresholds (stage 4)
-  logic [3:0][17:0] scaled_4;
-  logic [6:0][18:0] threshold_4;
-  logic             start_quiet_4;
+  // Thresholds in eighths of a module, against 88 t (stage 4)
+  logic [3:0][19:0] scaled_4;
+  logic [6:0][20:0] threshold_4;
+  logic [15:0]      quiet11_4;
+  logic [17:0]      total5_4;
+  logic             start_shape_4;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      scaled_4 <= scaled_3;
-      threshold_4[0] <= (19'(total_3) << 1) + 19'(total_3);
-      threshold_4[1] <= (19'(total_3) << 2) + 19'(total_3);
-      threshold_4[2] <= (19'(total_3) << 3) - 19'(total_3);
-      threshold_4[3] <= (19'(total_3) << 3) + 19'(total_3);
-      threshold_4[4] <= ((19'(total_3) << 3) + (19'(total_3) << 1)) + 19'(total_3);
-      threshold_4[5] <= ((19'(total_3) << 3) + (19'(total_3) << 2)) + 19'(total_3);
-      threshold_4[6] <= (19'(total_3) << 4) - 19'(total_3);
-      start_quiet_4 <= start_shape_3 & (15'(quiet_3) >= total_3);
+      for (int j = 0; j < 4; j++) begin
+        scaled_4[j] <= {scaled_3[j], 2'b00};
+      end
+      threshold_4[0] <= (21'(total_3) << 3) + (21'(total_3) << 2);
+      threshold_4[1] <= ((21'(total_3) << 4) + (21'(total_3) << 2)) + 21'(total_3);
+      threshold_4[2] <= (21'(total_3) << 5) - (21'(total_3) << 2);
+      threshold_4[3] <= (21'(total_3) << 5) + ((21'(total_3) << 1) + 21'(total_3));
+      threshold_4[4] <= ((21'(total_3) << 5) + (21'(total_3) << 3)) + ((21'(total_3) << 1) + 21'(total_3));
+      threshold_4[5] <= ((21'(total_3) << 5) + (21'(total_3) << 4)) + ((21'(total_3) << 1) + 21'(total_3));
+      threshold_4[6] <= (21'(total_3) << 6) - (21'(total_3) << 2);
+      quiet11_4 <= quiet11_3;
+      total5_4 <= (18'(total_3) << 2) + 18'(total_3);
+      start_shape_4 <= start_shape_3;
     end
   end
 
-  // Module counts: 0 invalid, 2 .. 7 as round(11 t / total) (stage 5)
+  // Module counts (stage 5): 0 invalid, else 2 .. 7 with boundaries at 1.5, 2.625, 3.5, 4.375, 5.375,
+  // 6.375 and 7.5
   logic [3:0][2:0] modules_5;
   logic            start_quiet_5;
 
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int j = 0; j < 4; j++) begin
-        if (19'(scaled_4[j]) < threshold_4[0]) begin
+        if (21'(scaled_4[j]) < threshold_4[0]) begin
           modules_5[j] <= 3'd0;
-        end else if (19'(scaled_4[j]) < threshold_4[1]) begin
+        end else if (21'(scaled_4[j]) < threshold_4[1]) begin
           modules_5[j] <= 3'd2;
-        end else if (19'(scaled_4[j]) < threshold_4[2]) begin
+        end else if (21'(scaled_4[j]) < threshold_4[2]) begin
           modules_5[j] <= 3'd3;
-        end else if (19'(scaled_4[j]) < threshold_4[3]) begin
+        end else if (21'(scaled_4[j]) < threshold_4[3]) begin
           modules_5[j] <= 3'd4;
-        end else if (19'(scaled_4[j]) < threshold_4[4]) begin
+        end else if (21'(scaled_4[j]) < threshold_4[4]) begin
           modules_5[j] <= 3'd5;
-        end else if (19'(scaled_4[j]) < threshold_4[5]) begin
+        end else if (21'(scaled_4[j]) < threshold_4[5]) begin
           modules_5[j] <= 3'd6;
-        end else if (19'(scaled_4[j]) < threshold_4[6]) begin
+        end else if (21'(scaled_4[j]) < threshold_4[6]) begin
           modules_5[j] <= 3'd7;
         end else begin
           modules_5[j] <= 3'd0;
         end
       end
-      start_quiet_5 <= start_quiet_4;
+      start_quiet_5 <= start_shape_4 & (18'(quiet11_4) >= total5_4);
     end
   end
 

@@ -108,16 +108,19 @@ module bcr_dec_ean (
   end
 
   // Scaled distances and start guard (stage 3)
-  logic [16:0] t1_scaled_3;
-  logic [16:0] t2_scaled_3;
+  logic [18:0] t1_scaled_3;
+  logic [18:0] t2_scaled_3;
   logic [16:0] bars_scaled_3;
   logic [13:0] total_3;
-  logic [16:0] total3_3;
-  logic [16:0] total5_3;
-  logic [16:0] total7_3;
-  logic [17:0] total9_3;
-  logic [17:0] total11_3;
-  logic        start_3;
+  logic [17:0] total12_3;
+  logic [18:0] total21_3;
+  logic [18:0] total28_3;
+  logic [19:0] total35_3;
+  logic [19:0] total44_3;
+  logic [16:0] total6_3;
+  logic        start_shape_3;
+  logic [13:0] quiet3_3;
+  logic [16:0] guard5_3;
   logic [14:0] centre_guard_3;
   logic [13:0] centre_char_3;
   logic        centre_count_3;
@@ -128,18 +131,20 @@ module bcr_dec_ean (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      t1_scaled_3 <= (17'(t1_2) << 4) - (17'(t1_2) << 1);
-      t2_scaled_3 <= (17'(t2_2) << 4) - (17'(t2_2) << 1);
+      t1_scaled_3 <= (19'(t1_2) << 6) - (19'(t1_2) << 3);
+      t2_scaled_3 <= (19'(t2_2) << 6) - (19'(t2_2) << 3);
       bars_scaled_3 <= (17'(bars_2) << 4) - (17'(bars_2) << 1);
       total_3 <= total_2;
-      total3_3 <= (17'(total_2) << 1) + 17'(total_2);
-      total5_3 <= (17'(total_2) << 2) + 17'(total_2);
-      total7_3 <= (17'(total_2) << 3) - 17'(total_2);
-      total9_3 <= (18'(total_2) << 3) + 18'(total_2);
-      total11_3 <= ((18'(total_2) << 3) + (18'(total_2) << 1)) + 18'(total_2);
-      start_3 <= start_shape_2 & (15'(quiet_2) >= {guard_2, 1'b0})
-               & ({1'b0, w0_2, 1'b0} <= guard_2) & ({1'b0, w1_2, 1'b0} <= guard_2)
-               & ({1'b0, w2_2, 1'b0} <= guard_2);
+      total12_3 <= (18'(total_2) << 3) + (18'(total_2) << 2);
+      total21_3 <= ((19'(total_2) << 4) + (19'(total_2) << 2)) + 19'(total_2);
+      total28_3 <= (19'(total_2) << 5) - (19'(total_2) << 2);
+      total35_3 <= ((20'(total_2) << 5) + (20'(total_2) << 1)) + 20'(total_2);
+      total44_3 <= ((20'(total_2) << 5) + (20'(total_2) << 3)) + (20'(total_2) << 2);
+      total6_3 <= (17'(total_2) << 2) + (17'(total_2) << 1);
+      start_shape_3 <= start_shape_2 & ({1'b0, w0_2, 1'b0} <= guard_2) & ({1'b0, w1_2, 1'b0} <= guard_2)
+                     & ({1'b0, w2_2, 1'b0} <= guard_2);
+      quiet3_3 <= (14'(quiet_2) << 1) + 14'(quiet_2);
+      guard5_3 <= (17'(guard_2) << 2) + 17'(guard_2);
       centre_guard_3 <= 15'(centre_part_2) + 15'(w0_2);
       centre_char_3 <= centre_char_2;
       centre_count_3 <= centre_count_2;
@@ -153,7 +158,8 @@ module bcr_dec_ean (
   // Module counts, guards (stage 4)
   logic [2:0]  t1_modules_4;
   logic [2:0]  t2_modules_4;
-  logic        narrow_bars_4;
+  logic        narrow_l_4;
+  logic        narrow_g_4;
   logic        start_4;
   logic        end_4;
   logic [15:0] centre_guard2_4;
@@ -162,20 +168,20 @@ module bcr_dec_ean (
   logic [17:0] centre_char13_4;
   logic        centre_count_4;
 
-  // Edge distance in modules: 0 invalid, 2 .. 5 as round(7 t / total)
-  function automatic logic [2:0] modules_of(input logic [16:0] scaled, input logic [16:0] total3,
-                                            input logic [16:0] total5, input logic [16:0] total7,
-                                            input logic [17:0] total9, input logic [17:0] total11);
+  // Edge distance in modules: 0 invalid, else 2 .. 5 with boundaries at 1.5, 2.625, 3.5, 4.375 and 5.5
+  function automatic logic [2:0] modules_of(input logic [18:0] scaled, input logic [17:0] total12,
+                                            input logic [18:0] total21, input logic [18:0] total28,
+                                            input logic [19:0] total35, input logic [19:0] total44);
     logic [2:0] modules;
-    if (scaled < total3) begin
+    if (scaled < 19'(total12)) begin
       modules = 3'd0;
-    end else if (scaled < total5) begin
+    end else if (scaled < total21) begin
       modules = 3'd2;
-    end else if (scaled < total7) begin
+    end else if (scaled < total28) begin
       modules = 3'd3;
-    end else if (18'(scaled) < total9) begin
+    end else if (20'(scaled) < total35) begin
       modules = 3'd4;
-    end else if (18'(scaled) < total11) begin
+    end else if (20'(scaled) < total44) begin
       modules = 3'd5;
     end else begin
       modules = 3'd0;
@@ -185,10 +191,11 @@ module bcr_dec_ean (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      t1_modules_4 <= modules_of(t1_scaled_3, total3_3, total5_3, total7_3, total9_3, total11_3);
-      t2_modules_4 <= modules_of(t2_scaled_3, total3_3, total5_3, total7_3, total9_3, total11_3);
-      narrow_bars_4 <= bars_scaled_3 < (17'(total_3) << 3);
-      start_4 <= start_3;
+      t1_modules_4 <= modules_of(t1_scaled_3, total12_3, total21_3, total28_3, total35_3, total44_3);
+      t2_modules_4 <= modules_of(t2_scaled_3, total12_3, total21_3, total28_3, total35_3, total44_3);
+      narrow_l_4 <= bars_scaled_3 < (17'(total_3) << 3);
+      narrow_g_4 <= bars_scaled_3 < total6_3;
+      start_4 <= start_shape_3 & (17'(quiet3_3) >= guard5_3);
       end_4 <= end_count_3 & (end_guard_scaled_3 >= 18'(end_low_3)) & (end_guard_scaled_3 <= end_high_3);
       centre_guard2_4 <= 16'(centre_guard_3) << 1;
       centre_guard14_4 <= (19'(centre_guard_3) << 4) - (19'(centre_guard_3) << 1);
@@ -224,11 +231,11 @@ module bcr_dec_ean (
       {2'd1, 2'd3}: begin digit_lookup = 4'd0; even_lookup = 1'b0; end
       {2'd1, 2'd0}: begin digit_lookup = 4'd4; even_lookup = 1'b1; end
       {2'd1, 2'd1}: begin digit_lookup = 4'd3; even_lookup = 1'b0; end
-      // ambiguous pairs, told apart by the bar widths
-      {2'd3, 2'd3}: begin digit_lookup = narrow_bars_4 ? 4'd2 : 4'd8; even_lookup = 1'b0; end
-      {2'd0, 2'd0}: begin digit_lookup = narrow_bars_4 ? 4'd1 : 4'd7; even_lookup = 1'b0; end
-      {2'd3, 2'd0}: begin digit_lookup = narrow_bars_4 ? 4'd7 : 4'd1; even_lookup = 1'b1; end
-      {2'd0, 2'd3}: begin digit_lookup = narrow_bars_4 ? 4'd8 : 4'd2; even_lookup = 1'b1; end
+      // ambiguous pairs, told apart by the bars: 3 or 5 modules in class L, 2 or 4 in class G
+      {2'd3, 2'd3}: begin digit_lookup = narrow_l_4 ? 4'd2 : 4'd8; even_lookup = 1'b0; end
+      {2'd0, 2'd0}: begin digit_lookup = narrow_l_4 ? 4'd1 : 4'd7; even_lookup = 1'b0; end
+      {2'd3, 2'd0}: begin digit_lookup = narrow_g_4 ? 4'd7 : 4'd1; even_lookup = 1'b1; end
+      {2'd0, 2'd3}: begin digit_lookup = narrow_g_4 ? 4'd8 : 4'd2; even_lookup = 1'b1; end
       default: begin digit_lookup = 4'd0; even_lookup = 1'b0; end
     endcase
   end

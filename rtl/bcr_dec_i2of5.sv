@@ -107,7 +107,7 @@ module bcr_dec_i2of5 (
     if (advance) begin
       scaled_3 <= scaled_2;
       total_3 <= (16'(front_2) + 16'(middle_2)) + 16'(back_2);
-      start_3 <= start_shape_2 & ({3'b000, quiet_2, 1'b0} >= (16'(guard_2) << 1) + 16'(guard_2))
+      start_3 <= start_shape_2 & ({3'b000, quiet_2, 2'b00} >= (17'(guard_2) << 2) + 17'(guard_2))
                & ({1'b0, guard_copy_2[0], 1'b0} <= guard_2) & ({1'b0, guard_copy_2[1], 1'b0} <= guard_2)
                & ({1'b0, guard_copy_2[2], 1'b0} <= guard_2) & ({1'b0, guard_copy_2[3], 1'b0} <= guard_2);
       stop_shape_3 <= stop_shape_2;

@@ -29,35 +29,51 @@ inside a line.
 
 Module counts come from edge-to-similar-edge distances, the sum of two neighbouring widths
 :math:`t = e_k + e_{k+1}`, over the character width :math:`T` (the sum of its elements) and the frame of
-the symbology, :math:`F` modules (7 for EAN and UPC, 11 for Code 128). The count is
-:math:`m = \mathrm{round}(F t / T)`, computed without division as the :math:`m` with
+the symbology, :math:`F` modules (7 for EAN and UPC, 11 for Code 128). The distance in modules,
+:math:`x = F t / T`, counts as :math:`m` when it lies between two boundaries :math:`b_{m-1} \le 8x < b_m`,
+tested without division as
 
 .. math::
 
-   (2m - 1)\,T \le 2F t < (2m + 1)\,T
+   b_{m-1}\,T \le 8 F t < b_m\,T
 
-A distance below 1.5 modules or above the largest legal count (5 for EAN, 7 for Code 128) makes the
-character invalid. Code 39 and Interleaved 2 of 5 classify each element as narrow or wide against a
-fixed fraction of the character width instead.
+Plain rounding would put the boundaries at :math:`m \pm 1/2`. At 1.5 px a module, one sample a pixel
+and 0.4 to 0.6 px of blur, the edge locator widens narrow elements and narrows wide ones: in the model a
+distance of 2 modules comes out 0.15 modules long on average and up to 0.6 for a pair of one-module
+elements next to a three-module element, and a distance of 5 modules comes out 0.2 short. Every
+boundary between two legal counts therefore sits an eighth of a module closer to 3.5 modules. The
+outer limits stay at plain rounding, and a distance outside them makes the character invalid.
+
+============  =============================================================
+Frame         Boundaries :math:`b` (eighths of a module)
+============  =============================================================
+EAN, 7        12, 21, 28, 35, 44 (counts 2 to 5)
+Code 128, 11  12, 21, 28, 35, 43, 51, 60 (counts 2 to 7)
+============  =============================================================
+
+Code 39 and Interleaved 2 of 5 classify each element as narrow or wide against a fixed fraction of the
+character width instead.
 
 Quiet zones and start patterns
 ------------------------------
 
-Each start pattern must follow a light element of at least a given width, measured against the start
-pattern itself. The bounds below are wider than any light element inside a valid symbol of the same
-symbology, so a start match anywhere restarts decoding without harm: a decoder that was following a
-false start in the noise before a symbol is reset by the symbol's own start.
+Each start pattern must follow a light element of at least five modules, measured against the start
+pattern itself, which is the symbol's own module estimate (Code 39 has no fixed number of modules, so
+its bound is a third of the start character, five narrow modules at a ratio of 3). The bounds are wider
+than any light element inside a valid symbol of the same symbology, so a start match anywhere restarts
+decoding without harm: a decoder that was following a false start in the noise before a symbol is reset
+by the symbol's own start. The test case generator draws quiet zones of eight modules.
 
 ============================  ==============================  ============================================
 Symbology                     Start pattern                   Quiet zone :math:`q` before it
 ============================  ==============================  ============================================
-EAN and UPC                   bar, space, bar, each at most   :math:`q \ge 2G`, :math:`G` the guard's width
-                              half the guard's width          (6 modules)
-Code 128                      Start A, B or C (values 103 to  :math:`2q \ge T`, :math:`T` the start
-                              105) as a character             character's width (5.5 modules)
+EAN and UPC                   bar, space, bar, each at most   :math:`3q \ge 5G`, :math:`G` the guard's width
+                              half the guard's width          (5 modules)
+Code 128                      Start A, B or C (values 103 to  :math:`11q \ge 5T`, :math:`T` the start
+                              105) as a character             character's width (5 modules)
 Code 39                       ``*`` as a character            :math:`3q \ge T` (4 to 5 narrow modules)
-Interleaved 2 of 5            four elements, each at most     :math:`2q \ge 3S`, :math:`S` the width of the
-                              half their sum                  four (6 modules)
+Interleaved 2 of 5            four elements, each at most     :math:`4q \ge 5S`, :math:`S` the width of the
+                              half their sum                  four (5 modules)
 ============================  ==============================  ============================================
 
 Only the leading quiet zone is checked. A symbol cut by the tile edge at its far end fails on its stop or
@@ -74,7 +90,10 @@ Characters
 A character has four elements :math:`e_1 \dots e_4` and 7 modules. The decoder counts
 :math:`t_1 = e_1 + e_2` and :math:`t_2 = e_2 + e_3` in modules (2 to 5) and looks up the digit and its
 parity class, L (odd, also used by the right half) or G (even). Four pairs are ambiguous and are told
-apart by :math:`u = e_2 + e_4`: the bars are narrow when :math:`7u < 4T`.
+apart by :math:`u = e_2 + e_4`, the bars of a left character. In class L the bars of 1 and 2 take 3
+modules and those of 7 and 8 take 5, so the bars are narrow when :math:`7u < 4T`. In class G they take
+4 and 2 modules, and the bars are narrow when :math:`7u < 3T`. In the right half, :math:`e_2` and
+:math:`e_4` are spaces with the widths of the class L bars, so the class L test applies unchanged.
 
 ======  ======  ======  ======  ======
 t1      t2 = 2  t2 = 3  t2 = 4  t2 = 5
@@ -314,43 +333,82 @@ result of a tile is sent before any result of the next tile, because the table s
 hands at the edge where the core resets. A packet cut by the reset is left without its last beat, and the
 consumer sees that because the next packet starts with ``res_first``.
 
+Read rate
+---------
+
+The table below gives the share of the fifteen lines that read the symbol, for one symbol of each
+symbology at every sixteenth of a turn where it fits with quiet zones of eight modules on the central
+seven lines, at 1.5 to 1.6 px a module, with blur of 0.4 to 0.6 px and noise of 2 to 3 grey levels drawn
+per tile, in both directions, eight tiles per entry. It was made with ``python3 -m model.gen_cases
+--rates 8`` on the bit-exact model, edge locator included. The symbols are EAN-13 590123412345,
+EAN-8 9638507, UPC-A 03600029145, Code 128 123456, Code 39 K7 (ratio 2.2) and I2of5 12345 (ratio 3).
+
+=========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  =======
+Angle      0    64   128  192  256  320  384  448  512  576  640  704  768  832  896  960  Results
+=========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  =======
+EAN-13     \-   \-   60   \-   \-   \-   60   \-   \-   \-   60   \-   \-   \-   60   \-   32/32
+EAN-8      87   93   100  93   84   93   100  93   88   93   100  93   80   93   100  93   128/128
+UPC-A      \-   \-   55   \-   \-   \-   57   \-   \-   \-   58   \-   \-   \-   58   \-   32/32
+Code 128   100  100  100  100  100  100  100  100  100  100  100  100  100  100  100  100  128/128
+Code 39    100  100  100  100  98   100  100  100  100  100  100  100  98   100  100  100  128/128
+I2of5      100  100  100  100  100  100  100  100  100  100  100  100  100  100  100  100  128/128
+=========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  =======
+
+Results counts the tiles that sent the symbol. No line of these tiles gave any other candidate. EAN-13 and
+UPC-A fit only near the diagonals, where the 95 modules and one quiet zone lie in the tile on the central
+nine lines only, so 60% is nearly every line that can read them. The losses of EAN-8 near the axes come
+from its digits 9 and 5, whose distances of 2 and 5 modules next to a three-module element come out up
+to 0.65 modules off at 1.53 px a module.
+
+With plain rounding, the class G test of 7u < 4T and the old quiet-zone bounds, the same command gave
+0% for EAN-13 at every angle (no tile read), 23 to 28% for UPC-A (20 of 32 tiles), 0% for EAN-8 and 16
+to 22% for Code 128 along the axes (96 and 110 of 128 tiles over all angles), and the same figures as
+above for Code 39 and I2of5.
+
 Size and timing
 ---------------
 
-Each unit was synthesized on its own at the slow corner against a 1.0 ns clock, with 200 ps of input and
-output delay. These are estimates of the synthesis tool before layout.
+Each unit was synthesized on its own at the slow corner against a 1.0 ns clock, with 200 ps of input
+and output delay and the settings of the engine's synthesis (LVT and SLVT cells, inferred clock gates,
+registers kept). These are estimates of the synthesis tool before layout. The tool spends spare time on
+area, so the slack is small by design. Built for speed, every unit would have more than 380 ps to spare.
 
-================  ======  =========  ==============
+================  ======  =========  ==========
 Unit              Cells   Registers  Slack (ps)
-================  ======  =========  ==============
-EAN and UPC       3,088   860        103
-Code 128          4,239   936        83
-Code 39           2,732   822        240
-I2of5             2,777   925        132
-Vote unit         4,673   973        2
-Result stream     681     353        578
-================  ======  =========  ==============
+================  ======  =========  ==========
+EAN and UPC       3,329   947        54
+Code 128          4,278   1,053      1
+Code 39           2,341   852        237
+I2of5             2,840   955        108
+Vote unit         4,403   966        25
+Result stream     742     394        569
+================  ======  =========  ==========
 
-The eight decoders take about 25,700 cells, the register outputs of the flops (each with an inverter)
-about half of it.
+The eight decoders take about 25,600 cells. The longest paths of the EAN and Code 128 decoders are the
+boundary multiples of the character width (up to four shifted terms, summed as a tree of two adders).
 
 Verification
 ------------
 
 The model's unit test (``tests/model/test_decode.py``) encodes every symbology with ``model/symbols.py``
-and decodes it in both directions on ideal widths, rejects wrong check digits and disabled symbologies,
-and covers Code 128 set changes.
+and decodes it in both directions on ideal widths and on widths compressed as the edge locator leaves
+them, rejects wrong check digits and disabled symbologies, and covers Code 128 set changes, the count
+boundaries, the quiet-zone bounds one sixteenth of a pixel either side, the class G tie break with thin
+bars and EAN-13 tiles rendered near two diagonals. Its new tests fail on the decoder rules described
+above as plain rounding.
 
 The unit testbench (``tests/unit/decode/run.sh``) drives all eight decoders, the vote unit and the result
-transmitter with element streams written by ``make_streams.py``: tiles of fifteen lines with symbols of
-every family at random scale, wide-to-narrow ratio and width jitter (up to 25%), in both directions, with
-wrong check digits, random noise lines and empty lines, and every twelfth tile with eight different
-symbols on every line, which overflows the vote table, after the edge records of the sixteen tiles of the
-``orientations`` case set as the lane model gives them. It compares every line-end beat of every decoder,
-every result packet and both counters with the model, with random gaps in the streams, random
-back-pressure on the result stream and the decoders and the vote unit behind clock gates driven by their
-own enables. A second run disables EAN-8, UPC-A and Code 39. With a bar made four times as wide
-(``+corrupt``) the testbench fails, as it must.
+transmitter with element streams written by ``make_streams.py``: first the edge records of the 26 tiles
+of the ``orientations`` and ``symbologies`` case sets as the lane model gives them, then tiles of fifteen
+lines with symbols of every family at random scale, wide-to-narrow ratio and width jitter (up to 25%),
+in both directions, with wrong check digits, random noise lines and empty lines, and every twelfth tile
+with eight different symbols on every line, which overflows the vote table. It compares every line-end
+beat of every decoder, every result packet and both counters with the model, with random gaps in the
+streams, random back-pressure on the result stream and the decoders and the vote unit behind clock
+gates driven by their own enables. A second run disables EAN-8, UPC-A and Code 39. With a bar made four
+times as wide (``+corrupt``) the testbench fails, as it must, and it fails with 102 mismatching beats
+against streams written by the model with plain rounding.
 
 Not covered by the unit testbench: resets in mid-traffic (``rst_early`` ahead of ``rst``) and the vote
-table's clearing against the real edge store. Both are left to the engine's testbench.
+table's clearing against the real edge store. Both are left to the engine's testbench. The count
+boundaries are met exactly only where the random widths happen to fall on them.

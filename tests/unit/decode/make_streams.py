@@ -17,7 +17,8 @@ LANES = 4
 REGION_RECORDS = 128
 MAX_LINES = 2000
 SYMBOLS = [
-    (symbols.EAN13, '590123412345'), (symbols.EAN13, '871234567890'), (symbols.UPCA, '03600029145'),
+    (symbols.EAN13, '590123412345'), (symbols.EAN13, '871234567890'), (symbols.EAN13, '127827812345'),
+    (symbols.EAN13, '128212345678'), (symbols.UPCA, '03600029145'),
     (symbols.EAN8, '9638507'), (symbols.EAN8, '5512345'), (symbols.CODE128_ID, 'Hello-128'),
     (symbols.CODE128_ID, '12345678'), (symbols.CODE128_ID, 'AB12cd'), (symbols.CODE39_ID, 'CODE 39'),
     (symbols.CODE39_ID, 'X-1'), (symbols.I2OF5_ID, '12345'), (symbols.I2OF5_ID, '0987654')]
@@ -93,21 +94,24 @@ def full_tile(rng, tile_index):
 
 
 def rendered_tiles(count):
-    """Edge records of the first tiles of the orientations case set, through the lane model."""
+    """Edge records of the first tiles of the orientations and symbologies case sets, through the lane
+    model."""
     from model import bcr_model
-    path = os.path.join(ROOT, 'tests', 'cases', 'orientations', 'tiles.hex')
-    with open(path) as f:
-        words = [int(line, 16) for line in f if line.strip()]
     tiles = []
-    for tile in range(min(count, words[0])):
-        base = 1 + tile * 2049
-        angle, pitch = words[base] & 0x3FF, words[base] >> 10 & 0xFF
-        pixels = [[0] * 128 for _ in range(128)]
-        for beat in range(2048):
-            word = words[base + 1 + beat]
-            for i in range(8):
-                pixels[beat >> 4][8 * (beat & 15) + i] = word >> (8 * i) & 0xFF
-        tiles.append([line['records'] for line in bcr_model.tile_lines(pixels, angle, pitch)])
+    for name in ('orientations', 'symbologies'):
+        with open(os.path.join(ROOT, 'tests', 'cases', name, 'tiles.hex')) as f:
+            words = [int(line, 16) for line in f if line.strip()]
+        for tile in range(words[0]):
+            if len(tiles) == count:
+                return tiles
+            base = 1 + tile * 2049
+            angle, pitch = words[base] & 0x3FF, words[base] >> 10 & 0xFF
+            pixels = [[0] * 128 for _ in range(128)]
+            for beat in range(2048):
+                word = words[base + 1 + beat]
+                for i in range(8):
+                    pixels[beat >> 4][8 * (beat & 15) + i] = word >> (8 * i) & 0xFF
+            tiles.append([line['records'] for line in bcr_model.tile_lines(pixels, angle, pitch)])
     return tiles
 
 
@@ -127,7 +131,7 @@ def main():
     parser.add_argument('--tiles', type=int, default=24)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--enable', type=lambda text: int(text, 0), default=0x3F)
-    parser.add_argument('--rendered', type=int, default=0, help='tiles of the orientations case set first')
+    parser.add_argument('--rendered', type=int, default=0, help='rendered tiles of the case sets first')
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
