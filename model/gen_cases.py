@@ -16,6 +16,11 @@ CASES = os.path.join(ROOT, 'tests', 'cases')
 # runs at a quarter turn (lines along the columns) and the smallest pitch
 WORKLOAD_ANGLE = 256
 PITCH = 0x20
+
+# Worst orientation of the lane memory path at four lanes (python3 -m model.orientation_sweep):
+# all fifteen lines coincide near the vertical, so every lane reads the same bank sequence
+WORST_ANGLE = 770
+WORST_PITCH = 0
 QUIET = 8
 SMALLEST_MODULE = 1.5
 RATIO = 3.0
@@ -128,7 +133,7 @@ def workload():
                (symbols.CODE128_ID, '567890', 3.0), (symbols.EAN8, '5512345', 3.0),
                (symbols.I2OF5_ID, '90817', 2.5), (symbols.CODE128_ID, '2468', 3.0)]
     for i, (symbology, data, ratio) in enumerate(choices):
-        tile = case.symbol(symbology, data, WORKLOAD_ANGLE, reverse=bool(i % 2), ratio=ratio)
+        tile = case.symbol(symbology, data, WORST_ANGLE, pitch=WORST_PITCH, reverse=bool(i % 2), ratio=ratio)
         check(tile['results'], 'workload tile %d gives no result' % i)
     return case
 
