@@ -64,6 +64,8 @@ class CaseSet:
             noise, ', reversed' if reverse else '')
         if symbology in (symbols.CODE39_ID, symbols.I2OF5_ID):
             note += ', ratio %.1f' % ratio
+        if pitch != PITCH:
+            note += ', pitch 0x%02X' % pitch
         self.add(pixels, angle, pitch, note)
         return self.tiles[-1]
 
