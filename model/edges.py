@@ -4,6 +4,9 @@ LIST_WORDS = 256
 WIDTH_MASK = 0x7FFF
 COLOUR_BAR = 1 << 15
 
+# record budget: credits that a line starts with and holds at most
+CREDIT_BURST = 6
+
 
 def region_words(lanes=4):
     return LIST_WORDS // lanes
@@ -11,6 +14,11 @@ def region_words(lanes=4):
 
 def region_records(lanes=4):
     return 2 * region_words(lanes)
+
+
+def credit_period(lanes=4):
+    """Steps over which a lane earns two record credits, so that LANES lanes write a word a cycle at most."""
+    return max(4, lanes)
 
 
 def in_tile_values(samples):
@@ -38,6 +46,14 @@ def sub_pixel_offset(before, centre, after):
 
 def locate_edges(values, threshold_min):
     """Edges of one line as (position, rising), position in sixteenths from the first value."""
+    return [edge[:2] for edge in committed_edges(values, threshold_min)]
+
+
+def committed_edges(values, threshold_min):
+    """Edges as (position, rising, step), step being the derivative step that commits the edge.
+
+    The edge held at the end of the run is committed after the last step and gets step len(values) + 1.
+    """
     count = len(values)
     derivative = [0] + [values[j] - values[j - 1] for j in range(1, count)] + [0]
 
@@ -51,8 +67,11 @@ def locate_edges(values, threshold_min):
         after = derivative[step]
         amplitude = abs(centre)
 
-        # peak rule and adaptive threshold
-        shape = amplitude > abs(before) and amplitude >= abs(after)
+        # signed peak rule and adaptive threshold
+        if centre > 0:
+            shape = centre > before and centre >= after
+        else:
+            shape = centre < 0 and centre < before and centre <= after
         threshold = max(threshold_min, envelope >> 2)
         candidate = shape and amplitude >= threshold
         decayed = envelope - (envelope >> 4)
@@ -69,11 +88,11 @@ def locate_edges(values, threshold_min):
             if amplitude > pending[2]:
                 pending = (position, rising, amplitude)
         else:
-            edges.append(pending[:2])
+            edges.append(pending[:2] + (step,))
             pending = (position, rising, amplitude)
 
     if pending is not None:
-        edges.append(pending[:2])
+        edges.append(pending[:2] + (count + 1,))
     return edges
 
 
@@ -84,7 +103,7 @@ def element_records(values, edges):
     end_position = 16 * (len(values) - 1)
     records = []
     previous = 0
-    for position, rising in edges:
+    for position, rising, *_ in edges:
         records.append((COLOUR_BAR if rising else 0) | (position - previous))
         previous = position
     trailing_bar = bool(edges) and not edges[-1][1]
@@ -92,11 +111,39 @@ def element_records(values, edges):
     return records
 
 
-def line_records(samples, threshold_min, lanes=4):
+def credit_steps(count, lanes=4):
+    """Steps 1..count at which a lane earns a record credit."""
+    period = credit_period(lanes)
+    return [step for step in range(1, count + 1) if (2 * step) // period > (2 * step - 2) // period]
+
+
+def budget_records(commit_steps, count, lanes=4, burst=CREDIT_BURST):
+    """Number of leading records that the credit budget lets through.
+
+    Record k leaves at commit_steps[k]; the trailing record comes after every step. A line starts with
+    burst credits, earns one at each credit step up to burst, and each record spends one. The first
+    record without a credit and every record after it are dropped.
+    """
+    credits = burst
+    earned = iter(credit_steps(count, lanes))
+    next_credit = next(earned, None)
+    for kept, step in enumerate(commit_steps):
+        while next_credit is not None and next_credit <= step:
+            credits = min(burst, credits + 1)
+            next_credit = next(earned, None)
+        if credits == 0:
+            return kept
+        credits -= 1
+    return len(commit_steps)
+
+
+def line_records(samples, threshold_min, lanes=4, burst=CREDIT_BURST):
     """Records of one scanline as written to the edge list, and the overflow flag."""
     values = in_tile_values(samples)
-    records = element_records(values, locate_edges(values, threshold_min))
-    limit = region_records(lanes)
+    edges = committed_edges(values, threshold_min)
+    records = element_records(values, edges)
+    commit_steps = [edge[2] for edge in edges] + [len(values) + 2] if values else []
+    limit = min(region_records(lanes), budget_records(commit_steps, len(values), lanes, burst))
     return records[:limit], len(records) > limit
 
 

@@ -1,9 +1,12 @@
 // Edge locator of one lane.
-// We differentiate the in-tile samples of a line, keep the local maxima of the derivative's magnitude
-// that reach the adaptive threshold, and place each one to a sixteenth of a pixel by a parabola through
-// the three derivative values around it. Of the candidates between two polarity changes only the
-// strongest becomes an edge. The pipeline advances one stage a cycle with valid bits and never stalls.
-module bcr_edge_locator (
+// We differentiate the in-tile samples of a line, keep the local maxima of a rising derivative and the
+// local minima of a falling one that reach the adaptive threshold, and place each to a sixteenth of a
+// pixel by a parabola through the three derivative values around it. Of the candidates between two
+// polarity changes only the strongest becomes an edge. Every step also carries the record credit that
+// the edge writer's budget earns at it. The pipeline advances one stage a cycle and never stalls.
+module bcr_edge_locator
+  import bcr_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic [7:0]  edge_threshold_min,
@@ -15,6 +18,7 @@ module bcr_edge_locator (
   output logic        edge_valid,
   output logic [11:0] edge_position,
   output logic        edge_rising,
+  output logic        edge_credit,
   output logic        run_end,
   output logic        run_empty,
   output logic [11:0] run_end_position
@@ -117,25 +121,49 @@ module bcr_edge_locator (
   // Peak shape: the derivative history starts at 0 for every line
   logic signed [8:0] history_before;
   logic signed [8:0] history_centre;
-  logic [7:0]        magnitude_before;
   logic [7:0]        magnitude_centre;
 
   always_ff @(posedge clk) begin
     if (rst || line_start) begin
       history_before <= 9'sd0;
       history_centre <= 9'sd0;
-      magnitude_before <= 8'd0;
       magnitude_centre <= 8'd0;
     end else if (s1_valid) begin
       history_before <= history_centre;
       history_centre <= s1_derivative;
-      magnitude_before <= magnitude_centre;
       magnitude_centre <= s1_magnitude;
+    end
+  end
+
+  // A rising candidate is a local maximum of the signed derivative, a falling one a local minimum, so a
+  // narrow element keeps both its edges next to a larger edge of the other polarity
+  logic rising_peak;
+  logic falling_peak;
+
+  assign rising_peak = ~history_centre[8] & (history_centre != 9'sd0) & (history_centre > history_before) & (history_centre >= s1_derivative);
+  assign falling_peak = history_centre[8] & (history_centre < history_before) & (history_centre <= s1_derivative);
+
+  // Record credits: two every CREDIT_PERIOD steps, spread by a running remainder
+  localparam int CREDIT_PERIOD = (LANES > 4) ? LANES : 4;
+
+  logic [2:0] credit_remainder;
+  logic [3:0] credit_sum;
+  logic       credit_step;
+
+  assign credit_sum = {1'b0, credit_remainder} + 4'd2;
+  assign credit_step = credit_sum >= 4'(CREDIT_PERIOD);
+
+  always_ff @(posedge clk) begin
+    if (rst || line_start) begin
+      credit_remainder <= 3'd0;
+    end else if (s1_valid) begin
+      credit_remainder <= credit_step ? 3'(credit_sum - 4'(CREDIT_PERIOD)) : credit_sum[2:0];
     end
   end
 
   logic              s2_valid;
   logic              s2_shape;
+  logic              s2_credit;
   logic              s2_end;
   logic              s2_empty;
   logic signed [8:0] s2_before;
@@ -153,7 +181,8 @@ module bcr_edge_locator (
   end
 
   always_ff @(posedge clk) begin
-    s2_shape <= (magnitude_centre > magnitude_before) & (magnitude_centre >= s1_magnitude);
+    s2_shape <= rising_peak | falling_peak;
+    s2_credit <= credit_step;
     s2_end <= s1_end;
     s2_empty <= s1_empty;
     s2_before <= history_before;
@@ -186,6 +215,7 @@ module bcr_edge_locator (
   // Sub-pixel offset: numerator and denominator of the parabola's vertex
   logic        s3_valid;
   logic        s3_candidate;
+  logic        s3_credit;
   logic        s3_end;
   logic        s3_empty;
   logic        s3_rising;
@@ -210,12 +240,13 @@ module bcr_edge_locator (
     if (rst) begin
       s3_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid & (candidate | s2_end);
+      s3_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     s3_candidate <= candidate;
+    s3_credit <= s2_credit;
     s3_end <= s2_end;
     s3_empty <= s2_empty;
     s3_rising <= ~s2_centre[8];
@@ -229,6 +260,7 @@ module bcr_edge_locator (
   // Dividend of the rounded quotient floor((16 |n| + d) / 2d)
   logic        s4_valid;
   logic        s4_candidate;
+  logic        s4_credit;
   logic        s4_end;
   logic        s4_empty;
   logic        s4_rising;
@@ -248,6 +280,7 @@ module bcr_edge_locator (
 
   always_ff @(posedge clk) begin
     s4_candidate <= s3_candidate;
+    s4_credit <= s3_credit;
     s4_end <= s3_end;
     s4_empty <= s3_empty;
     s4_rising <= s3_rising;
@@ -262,6 +295,7 @@ module bcr_edge_locator (
   for (genvar k = 0; k < 4; k++) begin : g_division
     logic        input_valid;
     logic        input_candidate;
+    logic        input_credit;
     logic        input_end;
     logic        input_empty;
     logic        input_rising;
@@ -274,6 +308,7 @@ module bcr_edge_locator (
 
     logic        stage_valid;
     logic        stage_candidate;
+    logic        stage_credit;
     logic        stage_end;
     logic        stage_empty;
     logic        stage_rising;
@@ -285,6 +320,7 @@ module bcr_edge_locator (
     if (k == 0) begin : g_first
       assign input_valid = s4_valid;
       assign input_candidate = s4_candidate;
+      assign input_credit = s4_credit;
       assign input_end = s4_end;
       assign input_empty = s4_empty;
       assign input_rising = s4_rising;
@@ -300,6 +336,7 @@ module bcr_edge_locator (
     end else begin : g_next
       assign input_valid = g_division[k-1].stage_valid;
       assign input_candidate = g_division[k-1].stage_candidate;
+      assign input_credit = g_division[k-1].stage_credit;
       assign input_end = g_division[k-1].stage_end;
       assign input_empty = g_division[k-1].stage_empty;
       assign input_rising = g_division[k-1].stage_rising;
@@ -327,6 +364,7 @@ module bcr_edge_locator (
 
     always_ff @(posedge clk) begin
       stage_candidate <= input_candidate;
+      stage_credit <= input_credit;
       stage_end <= input_end;
       stage_empty <= input_empty;
       stage_rising <= input_rising;
@@ -350,6 +388,7 @@ module bcr_edge_locator (
   // Position: peak at derivative index j-1, which lies half a sample before sample j-1
   logic        s9_valid;
   logic        s9_candidate;
+  logic        s9_credit;
   logic        s9_end;
   logic        s9_empty;
   logic        s9_rising;
@@ -371,6 +410,7 @@ module bcr_edge_locator (
 
   always_ff @(posedge clk) begin
     s9_candidate <= g_division[3].stage_candidate;
+    s9_credit <= g_division[3].stage_credit;
     s9_end <= g_division[3].stage_end;
     s9_empty <= g_division[3].stage_empty;
     s9_rising <= g_division[3].stage_rising;
@@ -438,9 +478,11 @@ module bcr_edge_locator (
   always_ff @(posedge clk) begin
     if (rst || line_start) begin
       edge_valid <= 1'b0;
+      edge_credit <= 1'b0;
       run_end <= 1'b0;
     end else begin
       edge_valid <= commit_candidate | commit_flush;
+      edge_credit <= s9_valid & s9_credit;
       run_end <= finish;
     end
   end

@@ -1,5 +1,5 @@
 // Edge store: the two edge-list SRAMs, the lanes' write merge and the two element streams.
-// Each lane's words wait in a two-entry queue and a rotating grant writes one word a cycle into the
+// Each lane's words wait in a four-entry queue and a rotating grant writes one word a cycle into the
 // list that the lanes fill. The list of a finished batch is read by the forward and the reverse stream,
 // which take alternate read cycles of its SRAM, so each stream can give one record a cycle. The list is
 // released once both streams have handed over the batch's last beat.
@@ -34,6 +34,7 @@ module bcr_edge_store
 );
 
   localparam int LANE_BITS = $clog2(LANES);
+  localparam int QUEUE_DEPTH = 4;
   localparam int BUFFER_WORDS = 3;
   localparam int POINTER_BITS = $clog2(BUFFER_WORDS);
   localparam int COUNT_BITS = $clog2(BUFFER_WORDS + 1);
@@ -65,37 +66,35 @@ module bcr_edge_store
   typedef enum logic [1:0] {IDLE, SETUP, ISSUE, DONE} stream_state_t;
 
   // Lane write queues
-  logic [LANES-1:0]      queue_request;
-  logic [LANES-1:0]      queue_grant;
-  logic [LANES-1:0][1:0] queue_count;
-  write_t                queue_head [LANES];
-  write_t                queue_second [LANES];
-  logic [1:0]            write_pending;
+  logic [LANES-1:0] queue_request;
+  logic [LANES-1:0] queue_grant;
+  write_t           queue_head [LANES];
+  logic [LANES-1:0][1:0] queue_waiting;
+  logic [1:0]       write_pending;
 
   for (genvar j = 0; j < LANES; j++) begin : g_queue
-    logic [1:0] count;
-    logic       write_slot;
-    logic       read_slot;
-    write_t     entry [2];
+    logic [2:0] count;
+    logic [1:0] write_slot;
+    logic [1:0] read_slot;
+    write_t     entry [QUEUE_DEPTH];
     logic       push;
     logic       pop;
+    logic [1:0] waiting;
 
     assign push = edge_write_valid[j];
     assign pop = queue_grant[j];
-    assign queue_request[j] = count != 2'd0;
-    assign queue_count[j] = count;
+    assign queue_request[j] = count != 3'd0;
     assign queue_head[j] = entry[read_slot];
-    assign queue_second[j] = entry[~read_slot];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        count <= 2'd0;
-        write_slot <= 1'b0;
-        read_slot <= 1'b0;
+        count <= 3'd0;
+        write_slot <= 2'd0;
+        read_slot <= 2'd0;
       end else begin
-        count <= count + 2'(push) - 2'(pop);
-        write_slot <= write_slot ^ push;
-        read_slot <= read_slot ^ pop;
+        count <= count + 3'(push) - 3'(pop);
+        write_slot <= write_slot + 2'(push);
+        read_slot <= read_slot + 2'(pop);
       end
     end
 
@@ -106,11 +105,23 @@ module bcr_edge_store
       end
     end
 
-    // A lane gives at most one word every four cycles, and two words two cycles apart only at the end
-    // of a line, so the rotating grant empties the queue before a third word can arrive.
+    // Lists with a word waiting: entry k is held when it lies within count of the read slot
+    always_comb begin
+      waiting = 2'b00;
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        if (3'(2'(k - int'(read_slot))) < count) begin
+          waiting[1] = waiting[1] | entry[k].list;
+          waiting[0] = waiting[0] | ~entry[k].list;
+        end
+      end
+    end
+
+    assign queue_waiting[j] = waiting;
+
+    // The lane's record budget and the rotating grant keep at most four words here
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert (!(push && count == 2'd2 && !pop))
+        assert (!(push && count == 3'(QUEUE_DEPTH) && !pop))
           else $error("edge store: write queue of lane %0d overflows", j);
       end
     end
@@ -119,12 +130,7 @@ module bcr_edge_store
   always_comb begin
     write_pending = 2'b00;
     for (int j = 0; j < LANES; j++) begin
-      if (queue_count[j] != 2'd0) begin
-        write_pending[queue_head[j].list] = 1'b1;
-      end
-      if (queue_count[j] == 2'd2) begin
-        write_pending[queue_second[j].list] = 1'b1;
-      end
+      write_pending = write_pending | queue_waiting[j];
     end
   end
 

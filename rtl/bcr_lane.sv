@@ -76,12 +76,14 @@ module bcr_lane
   logic        edge_valid;
   logic [11:0] edge_position;
   logic        edge_rising;
+  logic        edge_credit;
   logic        run_end;
   logic        run_empty;
   logic [11:0] run_end_position;
   logic        record_valid;
   logic [15:0] record;
   logic        record_line_end;
+  logic        record_credit;
 
   bcr_edge_locator u_locator (
     .clk                (clk),
@@ -95,6 +97,7 @@ module bcr_lane
     .edge_valid         (edge_valid),
     .edge_position      (edge_position),
     .edge_rising        (edge_rising),
+    .edge_credit        (edge_credit),
     .run_end            (run_end),
     .run_empty          (run_empty),
     .run_end_position   (run_end_position)
@@ -107,12 +110,14 @@ module bcr_lane
     .edge_valid       (edge_valid),
     .edge_position    (edge_position),
     .edge_rising      (edge_rising),
+    .edge_credit      (edge_credit),
     .run_end          (run_end),
     .run_empty        (run_empty),
     .run_end_position (run_end_position),
     .record_valid     (record_valid),
     .record           (record),
-    .record_line_end  (record_line_end)
+    .record_line_end  (record_line_end),
+    .record_credit    (record_credit)
   );
 
   bcr_edge_writer #(.LANE(LANE)) u_writer (
@@ -123,16 +128,15 @@ module bcr_lane
     .record_valid       (record_valid),
     .record             (record),
     .record_line_end    (record_line_end),
+    .record_credit      (record_credit),
     .edge_write_valid   (edge_write_valid),
     .edge_write_address (edge_write_address),
     .edge_write_data    (edge_write_data),
     .edge_write_list    (edge_write_list),
     .line_done          (line_done),
-    .line_records       (line_records)
+    .line_records       (line_records),
+    .line_overflow      (line_overflow)
   );
-
-  // A line has at most 91 records, fewer than any region holds
-  assign line_overflow = 1'b0;
 
   // Clock gate enable. line_start and rst enter without a register, so the gated clock runs in the cycle
   // they arrive. line_busy covers the line up to and including the line_done cycle, and fetch_busy any

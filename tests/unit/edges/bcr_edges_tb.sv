@@ -39,6 +39,7 @@ module bcr_edges_tb;
   logic [LANES-1:0]       edge_write_list;
   logic [LANES-1:0]       line_done;
   logic [LANES-1:0][7:0]  line_records;
+  logic [LANES-1:0]       line_overflow;
 
   // Each lane's edge path runs on its own gated clock, with the enable that bcr_lane gives its clock
   // gate, so a missing enable term shows up as a wrong record. Stimulus changes on the falling edge to
@@ -69,12 +70,14 @@ module bcr_edges_tb;
     logic        edge_valid;
     logic [11:0] edge_position;
     logic        edge_rising;
+    logic        edge_credit;
     logic        run_end;
     logic        run_empty;
     logic [11:0] run_end_position;
     logic        record_valid;
     logic [15:0] record;
     logic        record_line_end;
+    logic        record_credit;
 
     bcr_edge_locator u_locator (
       .clk                (gated_clk),
@@ -88,6 +91,7 @@ module bcr_edges_tb;
       .edge_valid         (edge_valid),
       .edge_position      (edge_position),
       .edge_rising        (edge_rising),
+      .edge_credit        (edge_credit),
       .run_end            (run_end),
       .run_empty          (run_empty),
       .run_end_position   (run_end_position)
@@ -100,12 +104,14 @@ module bcr_edges_tb;
       .edge_valid       (edge_valid),
       .edge_position    (edge_position),
       .edge_rising      (edge_rising),
+      .edge_credit      (edge_credit),
       .run_end          (run_end),
       .run_empty        (run_empty),
       .run_end_position (run_end_position),
       .record_valid     (record_valid),
       .record           (record),
-      .record_line_end  (record_line_end)
+      .record_line_end  (record_line_end),
+      .record_credit    (record_credit)
     );
 
     bcr_edge_writer #(.LANE(j)) u_writer (
@@ -116,12 +122,14 @@ module bcr_edges_tb;
       .record_valid       (record_valid),
       .record             (record),
       .record_line_end    (record_line_end),
+      .record_credit      (record_credit),
       .edge_write_valid   (edge_write_valid[j]),
       .edge_write_address (edge_write_address[j]),
       .edge_write_data    (edge_write_data[j]),
       .edge_write_list    (edge_write_list[j]),
       .line_done          (line_done[j]),
-      .line_records       (line_records[j])
+      .line_records       (line_records[j]),
+      .line_overflow      (line_overflow[j])
     );
   end
 
@@ -189,6 +197,7 @@ module bcr_edges_tb;
   int written [LANES];
   logic [LANES-1:0] done_seen;
   longint last_sample_cycle [LANES];
+  int overflow_seen = 0;
   int shortest_finish = 1000000;
   int longest_finish = 0;
   longint cycle = 0;
@@ -221,13 +230,27 @@ module bcr_edges_tb;
           finish = int'(cycle - last_sample_cycle[j]);
           shortest_finish = (finish < shortest_finish) ? finish : shortest_finish;
           longest_finish = (finish > longest_finish) ? finish : longest_finish;
-          count = int'(words[line_of_lane[j] * STRIDE]);
-          if (line_records[j] !== 8'(count) || written[j] != (count + 1) / 2) begin
-            fail($sformatf("lane %0d line %0d: %0d records in %0d words, model %0d", j, line_of_lane[j],
-                           line_records[j], written[j], count));
+          count = int'(words[line_of_lane[j] * STRIDE][7:0]);
+          if (line_records[j] !== 8'(count) || written[j] != (count + 1) / 2
+              || line_overflow[j] !== words[line_of_lane[j] * STRIDE][8]) begin
+            fail($sformatf("lane %0d line %0d: %0d records in %0d words, overflow %0d, model %0d, overflow %0d", j,
+                           line_of_lane[j], line_records[j], written[j], line_overflow[j], count,
+                           words[line_of_lane[j] * STRIDE][8]));
           end
+          overflow_seen += int'(line_overflow[j]);
           done_seen[j] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Write queue occupancy, against the bound of the record budget
+  int queue_most [LANES];
+
+  for (genvar j = 0; j < LANES; j++) begin : g_occupancy
+    always @(posedge clk) begin
+      if (!rst && int'(u_edge_store.g_queue[j].count) > queue_most[j]) begin
+        queue_most[j] = int'(u_edge_store.g_queue[j].count);
       end
     end
   end
@@ -423,6 +446,9 @@ module bcr_edges_tb;
     $display("RESULT tiles %0d beats %0d, gap %0d%%, stall %0d%%, worst batch %0d cycles, %0d over its beats",
              tiles, beat_count[0], gap_percent, stall_percent, worst_batch_cycles, worst_batch_excess);
     $display("RESULT last sample to line_done %0d to %0d cycles", shortest_finish, longest_finish);
+    $display("RESULT %0d lines over the record budget, write queue holds at most %0d %0d %0d %0d words",
+             overflow_seen, queue_most[0], queue_most[LANES > 1 ? 1 : 0], queue_most[LANES > 2 ? 2 : 0],
+             queue_most[LANES > 3 ? 3 : 0]);
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end

@@ -7,10 +7,13 @@ import os
 import random
 import sys
 
+import numpy as np
+
 REPO = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, REPO)
 
 from model.edges import element_stream, line_records, region_words, region_words_of  # noqa: E402
+from model import geometry, render, symbols  # noqa: E402
 
 LINES = 15
 SAMPLES = 181
@@ -48,8 +51,33 @@ def bar_line(generator):
     return [min(255, max(0, round(dark + (light - dark) * level + generator.gauss(0, noise)))) for level in levels]
 
 
-def dense_line(_generator):
+def stripe_line(_generator):
     return [40 if (t // 2) % 2 == 0 else 200 for t in range(SAMPLES)]
+
+
+def dense_line(generator):
+    """A record every sample after a flat start: the budget ends the line."""
+    start = generator.randint(0, 40)
+    low = generator.randint(0, 60)
+    high = generator.randint(180, 255)
+    return [low if t < start or (t - start) % 2 == 0 else high for t in range(SAMPLES)]
+
+
+def burst_line(generator):
+    """Short runs of one-sample elements between flat stretches, near the budget's limit."""
+    values = []
+    while len(values) < SAMPLES:
+        values += [60] * generator.randint(2, 14)
+        values += [60 if k % 2 else 220 for k in range(generator.randint(1, 9))]
+    return values[:SAMPLES]
+
+
+def ean_tile_lines(seed):
+    """Lines across an EAN-13 symbol of 1.57 px modules at an eighth of a turn."""
+    rng = np.random.default_rng(seed)
+    widths, _ = symbols.encode(symbols.EAN13, "590123412345")
+    pixels, _ = render.render(widths, 128, 0x10, rng, module=1.57, blur=0.4, noise=2.5)
+    return [geometry.line_samples(pixels, 128, 0x10, k) for k in range(LINES)]
 
 
 def flat_line(generator):
@@ -76,12 +104,12 @@ def in_tile_window(generator):
 
 
 def make_line(generator, tile):
-    if tile == 0:
-        maker = dense_line
+    if tile < 2:
+        maker = [dense_line, stripe_line][tile]
     else:
-        maker = generator.choice([bar_line, bar_line, bar_line, step_line, flat_line])
+        maker = generator.choice([bar_line, bar_line, bar_line, step_line, flat_line, dense_line, burst_line])
     values = maker(generator)
-    start, end = (0, SAMPLES) if tile == 0 else in_tile_window(generator)
+    start, end = (0, SAMPLES) if tile < 2 else in_tile_window(generator)
     return [(1, value) if start <= t < end else (0, 0) for t, value in enumerate(values)]
 
 
@@ -101,21 +129,25 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
 
     thresholds = []
+    overflow_lines = 0
     sample_words = []
     expected_words = []
     beats = [[], []]
     for tile in range(arguments.tiles):
-        threshold = generator.choice([16, 16, 8, 24, 40])
+        threshold = 16 if tile == 2 else generator.choice([16, 16, 8, 24, 40])
         thresholds.append(threshold)
-        lines = [make_line(generator, tile) for _ in range(LINES)]
+        if tile == 2:
+            lines = ean_tile_lines(arguments.seed)
+        else:
+            lines = [make_line(generator, tile) for _ in range(LINES)]
         records = []
         for samples in lines:
             sample_words += [(in_tile << 8) | value for in_tile, value in samples]
             line_result, overflow = line_records(samples, threshold, lanes)
-            assert not overflow
+            overflow_lines += int(overflow)
             records.append(line_result)
             words = region_words_of(line_result)
-            expected_words += [len(line_result)] + words + [0] * (words_per_region - len(words))
+            expected_words += [len(line_result) | (int(overflow) << 8)] + words + [0] * (words_per_region - len(words))
         batches = (LINES + lanes - 1) // lanes
         for batch in range(batches):
             batch_lines = [(k, records[k]) for k in range(batch * lanes, min(LINES, (batch + 1) * lanes))]
@@ -127,9 +159,10 @@ def main():
                         | (int(batch == batches - 1) << 39))
 
     if arguments.corrupt:
+        # a word of the narrow-module EAN-13 line in the middle of its tile
         stride = 1 + words_per_region
-        line = 3 * LINES + 5
-        expected_words[line * stride + 1] ^= 1 << 4
+        line = 2 * LINES + 7
+        expected_words[line * stride + 4] ^= 1 << 4
 
     def write(name, words, digits):
         with open(os.path.join(arguments.out, name), "w") as handle:
@@ -141,9 +174,9 @@ def main():
     write("words.hex", expected_words, 8)
     write("beats_forward.hex", [len(beats[0])] + beats[0], 10)
     write("beats_reverse.hex", [len(beats[1])] + beats[1], 10)
-    record_count = sum(expected_words[k * (1 + words_per_region)] for k in range(arguments.tiles * LINES))
-    print(f"{arguments.tiles} tiles, {arguments.tiles * LINES} lines, {record_count} records, "
-          f"{len(beats[0])} beats a direction")
+    record_count = sum(expected_words[k * (1 + words_per_region)] & 0xFF for k in range(arguments.tiles * LINES))
+    print(f"{arguments.tiles} tiles, {arguments.tiles * LINES} lines ({overflow_lines} over the budget), "
+          f"{record_count} records, {len(beats[0])} beats a direction")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 # random sample gaps and stream stalls. Extra arguments go to make_vectors.py.
 set -e
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$repo/build/edge
+out=${EDGE_BUILD:-$repo/build/edge}
 
 python3 "$repo/tests/unit/edges/make_vectors.py" --out "$out" "$@"
 
