@@ -3,6 +3,7 @@
   "files": [
     "rtl/bcr_pkg.sv",
     "rtl/bcr_ahb_regs.sv",
+    "rtl/bcr_bank_arbiter.sv",
     "rtl/bcr_cdc.sv",
     "rtl/bcr_cdc_channel.sv",
     "rtl/bcr_clock_gate.sv",
@@ -16,15 +17,24 @@
     "rtl/bcr_edge_store.sv",
     "rtl/bcr_edge_writer.sv",
     "rtl/bcr_engine.sv",
+    "rtl/bcr_lane.sv",
+    "rtl/bcr_lane_fetch.sv",
+    "rtl/bcr_line_setup.sv",
+    "rtl/bcr_line_stepper.sv",
+    "rtl/bcr_read_xbar.sv",
+    "rtl/bcr_resampler.sv",
     "rtl/bcr_reset_sync.sv",
     "rtl/bcr_result_tx.sv",
     "rtl/bcr_sequencer.sv",
     "rtl/bcr_sram_256x32.sv",
+    "rtl/bcr_sram_256x64.sv",
     "rtl/bcr_sram_64x256.sv",
     "rtl/bcr_sync.sv",
     "rtl/bcr_tile_rx.sv",
+    "rtl/bcr_tile_store.sv",
     "rtl/bcr_vote.sv",
-    "rtl/bcr_width_quantizer.sv"
+    "rtl/bcr_width_quantizer.sv",
+    "rtl/bcr_word_cache.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,9 +65,9 @@
     "top": "bcr_engine_tb",
     "files": [
       "tb/models/ICGx1_ASAP7_75t_L.sv",
-      "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeram7_64x256.sv",
+      "tb/models/fakeram_256x64.sv",
       "tb/bcr_engine_tb.sv"
     ],
     "inc": [],
@@ -66,7 +76,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=symbologies",
+      "+test=orientations",
+      "+test=backpressure",
+      "+test=protocol",
+      "+test=overflow",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },

@@ -179,13 +179,14 @@ flip-flop, and the engine keeps it at 0 at a tile boundary until it can start th
 start when all of these hold:
 
 * the lanes of the previous tile's last batch have finished reading the tile banks,
-* the core has its configuration from the register file (after ``rst_n``) and no newer configuration is
-  waiting to be applied (see `Configuration changes`_),
-* ``CTRL.enable`` is 1 in the configuration the core runs.
+* the core has its configuration from the register file (after ``rst_n``),
+* ``CTRL.enable`` is 1 both in the configuration the core runs and in the register.
 
 Inside a tile ``tile_ready`` may also fall for a few cycles, which the localizer must allow for. The
 first cycle of ``tile_ready = 0`` after a tile's last beat is the cycle right after that beat's handshake,
-so the localizer never hands over beat 0 of the next tile before the engine can take it.
+so the localizer never hands over beat 0 of the next tile before the engine can take it. While a new
+configuration is on its way to the core, beat 0 and up to two more beats of the next tile can be taken,
+and the link then pauses inside the tile until the configuration applies (see `Configuration changes`_).
 
 Tiles are numbered in the order in which their last beat is taken. The first tile after ``rst_n`` has
 tag 0, and the tag wraps after 65,535. Every result packet carries the tag of its tile.
@@ -238,7 +239,8 @@ and ``res_ready`` are both 1, and the consumer may hold ``res_ready`` low for an
      - Characters in the string, 1 to 30
    * - [38:24]
      - line mask
-     - Bit ``k`` is 1 when scanline ``k`` read the string
+     - The three scanlines that agreed: bit ``k`` is 1 for each of the three lowest-numbered scanlines
+       of the tile that read the string
    * - [63:39]
      - 0
      -
@@ -344,12 +346,19 @@ Configuration changes
 ``CTRL.enable``, ``EDGE_THRESHOLD`` and ``SYMBOLOGY_ENABLE`` form the configuration. After every write to
 one of them the register file sends the whole configuration to the core, and it also sends it after
 ``hresetn`` and whenever the core asks for it after ``rst_n``. The core applies a configuration only
-while no tile is in the engine: a tile that has started (its beat 0 was written) finishes decoding under
-the configuration it started with. While a new configuration waits, ``tile_ready`` stays 0 at the next
-tile boundary, so the link pauses until the engine is empty and then resumes under the new configuration.
-Every tile therefore runs under exactly one configuration, the one that the register file read back when
-its beat 0 was written, give or take the transfer time of about 10 ns. Clearing ``CTRL.enable`` stops
-the link at the next tile boundary, never inside a tile.
+while no tile is in the engine: a tile that has started (its beat 0 was written into the tile banks)
+finishes decoding under the configuration it started with.
+
+A write marks the core's configuration as stale within four ``clk`` cycles of the ``hclk`` edge that
+ends its data phase, long before the new values arrive. From then on the engine writes no beat 0 until
+the new configuration has arrived and been applied, which happens once the engine is empty. A tile whose
+beat 0 is taken on the link 4 ns or more after a configuration write therefore runs under the written
+values, and so does every tile started after a read returns them. A write that clears ``CTRL.enable``
+also stops the link at the next tile boundary within the same four cycles, never inside a tile.
+
+While a configuration is stale the link still takes beats at a tile boundary, so a stream of NOFIRST
+beats keeps its full rate, and a beat 0 taken then waits in the receiver with the link paused until
+the configuration applies. Every tile runs under exactly one configuration.
 
 Resets
 ------
@@ -406,7 +415,7 @@ this says so.
        never a result
    * - A configuration write while a tile is in the engine
      - The tile finishes under the old configuration, and the next tile starts under the new one after
-       the engine has emptied
+       the engine has emptied. Its beat 0 may be taken earlier and wait, with the link paused
    * - Two configuration writes in quick succession
      - The core ends up with the later one. It may see the earlier one in between, but never applies it
        to part of a tile

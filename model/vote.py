@@ -5,7 +5,11 @@ AGREEMENT = 3
 
 
 def vote_tile_detail(lines, table_entries=TABLE_ENTRIES):
-    """lines[k] holds the candidates of line k. Returns (results, dropped candidates)."""
+    """lines[k] holds the candidates of line k. Returns (results, dropped candidates).
+
+    The vote unit takes the beats line by line, and within a line forward before reverse in decoder
+    order, which is the order of lines[k]; masks and drops depend on it.
+    """
     table = {}
     results = []
     dropped = 0

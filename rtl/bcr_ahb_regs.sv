@@ -117,13 +117,8 @@ module bcr_ahb_regs (
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (hrst) begin
-      config_write <= 1'b0;
-    end else begin
-      config_write <= write_ctrl | write_edge_threshold | write_symbology_enable;
-    end
-  end
+  // The crossing marks the core's configuration stale at the edge where the write lands.
+  assign config_write = write_ctrl | write_edge_threshold | write_symbology_enable;
 
   assign config_data = {symbology_enable, edge_threshold, ctrl[0]};
 

@@ -24,6 +24,8 @@ module bcr_cdc #(
   output logic [CONFIG_W-1:0] core_config,
   output logic                core_configured,
   output logic                config_waiting,
+  output logic                config_changing,
+  output logic                register_enable,
   input  logic [STATUS_W-1:0] core_status,
   input  logic [2:0]          core_events
 );
@@ -33,6 +35,8 @@ module bcr_cdc #(
   logic                config_request_sync;
   logic                config_pending;
   logic                config_sent;
+  logic                config_busy;
+  logic                config_stale;
   logic [CONFIG_W-1:0] config_captured_data;
   logic                config_captured;
 
@@ -61,9 +65,37 @@ module bcr_cdc #(
     .send            (config_pending),
     .source_data     (config_data),
     .sent            (config_sent),
+    .busy            (config_busy),
     .destination_clk (clk),
     .destination_data(config_captured_data),
     .captured        (config_captured)
+  );
+
+  // A write makes the core's configuration stale at once, and this level reaches the core through a
+  // plain synchronizer long before the handshake does, so the link stops within a few clk cycles of the
+  // write. It falls only after the handshake that carries the written values has completed, by which
+  // time the core has captured them and holds config_waiting instead.
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      config_stale <= 1'b1;
+    end else if (config_write) begin
+      config_stale <= 1'b1;
+    end else if (!config_pending & !config_busy) begin
+      config_stale <= 1'b0;
+    end
+  end
+
+  bcr_sync u_sync_config_stale (
+    .clk     (clk),
+    .data_in (config_stale),
+    .data_out(config_changing)
+  );
+
+  // CTRL.enable as the register file holds it, so that a write that clears it closes the link at once
+  bcr_sync u_sync_register_enable (
+    .clk     (clk),
+    .data_in (config_data[0]),
+    .data_out(register_enable)
   );
 
   // core side: capture, then apply at a tile boundary
@@ -128,6 +160,7 @@ module bcr_cdc #(
     .send            (1'b1),
     .source_data     ({events_pending, core_status}),
     .sent            (status_sent),
+    .busy            (),
     .destination_clk (hclk),
     .destination_data(status_captured_data),
     .captured        (status_captured)

@@ -15,6 +15,7 @@ module bcr_cdc_channel #(
   input  logic             send,
   input  logic [WIDTH-1:0] source_data,
   output logic             sent,
+  output logic             busy,
 
   // destination
   input  logic             destination_clk,
@@ -33,6 +34,7 @@ module bcr_cdc_channel #(
 
   // source
   assign sent = send & !request & !acknowledge_sync & (settle == '0);
+  assign busy = request | acknowledge_sync;
 
   always_ff @(posedge source_clk) begin
     if (source_rst) begin

@@ -66,6 +66,8 @@ module bcr_engine
   logic [14:0] core_config;
   logic        core_configured;
   logic        config_waiting;
+  logic        config_changing;
+  logic        register_enable;
   logic        engine_idle;
   logic [81:0] core_status;
   logic [2:0]  core_events;
@@ -105,6 +107,8 @@ module bcr_engine
     .core_config    (core_config),
     .core_configured(core_configured),
     .config_waiting (config_waiting),
+    .config_changing(config_changing),
+    .register_enable(register_enable),
     .core_status    (core_status),
     .core_events    (core_events)
   );
@@ -142,7 +146,8 @@ module bcr_engine
     .tile_angle   (tile_angle),
     .tile_pitch   (tile_pitch),
     .accept_enable(accept_enable),
-    .start_enable (core_configured & !config_waiting & config_enable),
+    .link_enable  (core_configured & config_enable & register_enable),
+    .start_enable (core_configured & !config_waiting & !config_changing & config_enable),
     .tile_open    (tile_open),
     .store_write  (store_write),
     .store_bank   (store_bank),
@@ -366,9 +371,14 @@ module bcr_engine
   // Decoders, one set per reading direction. Each gate also opens during rst, so the decoders'
   // synchronous reset takes effect whatever their own enables hold.
   logic [7:0] decoder_clk;
+  logic [1:0] elem_transfer;
 
+  // A decoder takes an element whenever its valid is 1 and it is not stalled, so every decoder of a
+  // set sees the transfer, never the raw stream valid, or it would take an element twice while a
+  // sibling stalls.
   for (genvar d = 0; d < 2; d++) begin : g_direction
     assign elem_ready[d] = &decoder_elem_ready[4*d+3:4*d];
+    assign elem_transfer[d] = elem_valid[d] & elem_ready[d];
 
     bcr_clock_gate u_gate_ean (
       .clk        (clk),
@@ -381,7 +391,7 @@ module bcr_engine
       .clk              (decoder_clk[4*d]),
       .rst              (rst),
       .symbology_enable (symbology_enable),
-      .elem_valid       (elem_valid[d]),
+      .elem_valid       (elem_transfer[d]),
       .elem_ready       (decoder_elem_ready[4*d]),
       .elem_colour      (elem_colour[d]),
       .elem_width       (elem_width[d]),
@@ -414,7 +424,7 @@ module bcr_engine
       .clk              (decoder_clk[4*d+1]),
       .rst              (rst),
       .symbology_enable (symbology_enable),
-      .elem_valid       (elem_valid[d]),
+      .elem_valid       (elem_transfer[d]),
       .elem_ready       (decoder_elem_ready[4*d+1]),
       .elem_colour      (elem_colour[d]),
       .elem_width       (elem_width[d]),
@@ -447,7 +457,7 @@ module bcr_engine
       .clk              (decoder_clk[4*d+2]),
       .rst              (rst),
       .symbology_enable (symbology_enable),
-      .elem_valid       (elem_valid[d]),
+      .elem_valid       (elem_transfer[d]),
       .elem_ready       (decoder_elem_ready[4*d+2]),
       .elem_colour      (elem_colour[d]),
       .elem_width       (elem_width[d]),
@@ -480,7 +490,7 @@ module bcr_engine
       .clk              (decoder_clk[4*d+3]),
       .rst              (rst),
       .symbology_enable (symbology_enable),
-      .elem_valid       (elem_valid[d]),
+      .elem_valid       (elem_transfer[d]),
       .elem_ready       (decoder_elem_ready[4*d+3]),
       .elem_colour      (elem_colour[d]),
       .elem_width       (elem_width[d]),

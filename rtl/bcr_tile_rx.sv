@@ -1,9 +1,10 @@
 // Tile link receiver. Beats are registered at the north edge and written into the tile banks one
 // cycle later, through a two-entry skid buffer that lets tile_ready come straight from a flip-flop.
-// A new tile starts only while the sequencer frees the store (accept_enable) and the configuration
-// allows it (start_enable), and tile_ready already falls after a tile's last beat when it may not.
-// Protocol errors are counted here: RESTART (tile_first inside a tile) and NOFIRST (a beat where
-// beat 0 is expected).
+// At a tile boundary the link takes beats only while the sequencer frees the store (accept_enable)
+// and the configuration enables the engine (link_enable), and beat 0 is written only once no newer
+// configuration waits (start_enable). The link's own beat count drops tile_ready right after a tile's
+// last beat. Protocol errors are counted here: RESTART (tile_first inside a tile) and NOFIRST (a beat
+// where beat 0 is expected).
 module bcr_tile_rx
   import bcr_pkg::*;
 (
@@ -21,6 +22,7 @@ module bcr_tile_rx
 
   // tile start control
   input  logic        accept_enable,
+  input  logic        link_enable,
   input  logic        start_enable,
   output logic        tile_open,
 
@@ -71,7 +73,6 @@ module bcr_tile_rx
   logic               drop_beat;
   logic               restart;
   logic               last_write;
-  logic               room;
   logic               ready_next;
 
   assign handshake = tile_valid & tile_ready;
@@ -90,7 +91,12 @@ module bcr_tile_rx
   end
 
   // Track the link's tile from the port itself, so that tile_ready is already low in the cycle after
-  // a tile's last beat when the next tile may not start.
+  // a tile's last beat.
+  logic link_last;
+  logic link_closing;
+
+  assign link_last = link_open & (link_beat == {BEAT_W{1'b1}});
+
   always_comb begin
     link_beat_next = link_beat;
     link_open_next = link_open;
@@ -100,7 +106,7 @@ module bcr_tile_rx
         link_open_next = 1'b1;
       end else if (link_open) begin
         link_beat_next = link_beat + BEAT_W'(1);
-        link_open_next = link_beat != {BEAT_W{1'b1}};
+        link_open_next = !link_last;
       end
     end
   end
@@ -115,13 +121,33 @@ module bcr_tile_rx
     end
   end
 
+  // From a tile's last beat on the link until tile_loaded, after which the sequencer holds the banks
+  // (accept_enable low), the next tile may not start.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_closing <= 1'b0;
+    end else if (handshake & !tile_first & link_last) begin
+      link_closing <= 1'b1;
+    end else if (tile_loaded) begin
+      link_closing <= 1'b0;
+    end
+  end
+
+  // During a configuration change the link may still take a beat 0, which then waits in the skid
+  // buffer until the new configuration applies, so NOFIRST beats keep flowing at full rate.
+  logic start_allowed;
+  logic link_allowed;
+
+  assign start_allowed = accept_enable & start_enable & !link_closing;
+  assign link_allowed = accept_enable & link_enable & !link_closing;
+
   // head of the beat stream
   assign head_valid = (skid_count != 2'd0) | input_valid;
   assign head_entry = (skid_count != 2'd0) ? skid_entry[0] : input_entry;
   assign head_first = head_entry[64];
 
   // consumer decisions
-  assign take_first = head_valid & head_first & (open | (accept_enable & start_enable));
+  assign take_first = head_valid & head_first & (open | start_allowed);
   assign restart = take_first & open;
   assign write_beat = take_first | (head_valid & !head_first & open);
   assign drop_beat = head_valid & !head_first & !open;
@@ -232,13 +258,22 @@ module bcr_tile_rx
     end
   end
 
-  // Ready: room for the beat in the input register and one more, and at a tile boundary also
-  // the start conditions.
-  assign room = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & !handshake);
-  assign ready_next = !rst & room & (link_open_next | (accept_enable & start_enable));
+  // Ready: room for the beat in the input register and one more, and at a tile boundary also the start
+  // conditions. Both cases are formed from flip-flops, and the port's handshake and tile_first only
+  // select between them at the end, to keep the input-to-tile_ready path short.
+  logic room_after_beat;
+  logic room_without_beat;
+  logic ready_after_beat;
+  logic ready_without_beat;
+
+  assign room_after_beat = skid_count_next == 2'd0;
+  assign room_without_beat = skid_count_next != 2'd2;
+  assign ready_without_beat = room_without_beat & (link_open | link_allowed);
+  assign ready_after_beat = room_after_beat & (tile_first | (link_open ? !link_last : link_allowed));
+  assign ready_next = handshake ? ready_after_beat : ready_without_beat;
 
   always_ff @(posedge clk) begin
-    if (rst_early) begin
+    if (rst_early | rst) begin
       tile_ready <= 1'b0;
     end else begin
       tile_ready <= ready_next;

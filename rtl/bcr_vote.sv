@@ -1,7 +1,10 @@
 // Vote unit: keeps the candidates of one tile in a 64-entry table and sends a string once three distinct
 // lines agree. Each entry has a valid bit and an 8-bit hash tag in flip-flops, so a candidate is compared
-// with every tag at once and only tag hits are read from the SRAM and confirmed on the full string. The
-// table is cleared when all eight decoders have delivered the tile's last line and nothing is in flight.
+// with every tag at once and only tag hits are read from the SRAM and confirmed on the full string.
+// Beats are taken in a fixed turn over the eight decoders. Every decoder gives one beat per line in line
+// order, so the table sees the tile line by line, which makes the result's line mask independent of how
+// the two streams drift apart. The table is cleared after the last decoder's beat of the tile's last
+// line has been voted on and any result handed on.
 module bcr_vote
   import bcr_pkg::*;
 (
@@ -46,39 +49,26 @@ module bcr_vote
   localparam int KEY_W = 30 * 7 + 3 + 5;
   localparam int MASK_LSB = KEY_W;
 
-  // Arbitration over the decoders, rotating priority
-  logic [7:0] done;
-  logic [7:0] eligible;
-  logic [7:0] grant;
-  logic [2:0] grant_index;
-  logic [2:0] pointer;
+  // Turn over the decoders: decoder i of line k, then decoder i + 1
+  logic [2:0] turn;
+  logic       tile_finished;
   logic       granting;
+  logic [2:0] grant_index;
+  logic       last_line;
 
-  assign eligible = line_end & ~done;
-  assign granting = (state == IDLE) & ~(&done) & (|eligible);
+  assign grant_index = turn;
+  assign granting = (state == IDLE) & ~tile_finished & line_end[turn];
 
   always_comb begin
-    logic [2:0] candidate_index;
-    grant_index = 3'd0;
-    grant = 8'd0;
-    for (int k = 7; k >= 0; k--) begin
-      candidate_index = pointer + 3'(k);
-      if (eligible[candidate_index]) begin
-        grant_index = candidate_index;
-      end
-    end
-    if (granting) begin
-      grant[grant_index] = 1'b1;
-    end
+    cand_ready = 8'd0;
+    cand_ready[turn] = (state == IDLE) & ~tile_finished;
   end
-
-  assign cand_ready = grant;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer <= 3'd0;
+      turn <= 3'd0;
     end else if (granting) begin
-      pointer <= grant_index + 3'd1;
+      turn <= turn + 3'd1;
     end
   end
 
@@ -96,9 +86,9 @@ module bcr_vote
   logic             third_line;
   logic [14:0]      stored_mask;
   logic [14:0]      new_mask;
-  logic             last_line;
 
-  assign last_line = line_end_tile_end[grant_index] & (cand_line[4*grant_index +: 4] == 4'(LINES - 1));
+  // the last decoder's beat of the tile's last line ends the tile
+  assign last_line = (turn == 3'd7) & line_end_tile_end[7] & (cand_line[31:28] == 4'(LINES - 1));
 
   always_ff @(posedge clk) begin
     if (granting) begin
@@ -150,9 +140,20 @@ module bcr_vote
   logic       insert;
   logic       drop;
   logic       update;
+  logic [5:0] free_index;
+  logic       full;
 
-  assign insert = (state == PICK) & ~(|hits) & ~(&valid);
-  assign drop = (state == PICK) & ~(|hits) & (&valid);
+  // The valid bits change only in PICK and at a clear, so the first free entry is taken in MATCH and
+  // holds through every PICK of the candidate.
+  always_ff @(posedge clk) begin
+    if (state == MATCH) begin
+      free_index <= first_of(~valid);
+      full <= &valid;
+    end
+  end
+
+  assign insert = (state == PICK) & ~(|hits) & ~full;
+  assign drop = (state == PICK) & ~(|hits) & full;
   assign update = (state == DECIDE) & equal & ~line_known;
   assign new_mask = stored_mask | (15'd1 << line);
 
@@ -164,7 +165,7 @@ module bcr_vote
     if (state == PICK) begin
       table_enable = 1'b1;
       table_write = insert;
-      table_address = (|hits) ? first_of(hits) : first_of(~valid);
+      table_address = (|hits) ? first_of(hits) : free_index;
       table_write_data = {(256 - MASK_LSB - 15)'(0), 15'd1 << line, key};
     end else if (update) begin
       table_enable = 1'b1;
@@ -210,7 +211,7 @@ module bcr_vote
   // Valid bits and tags in flip-flops; the whole table clears in one cycle
   logic clear;
 
-  assign clear = (state == IDLE) & (&done);
+  assign clear = (state == IDLE) & tile_finished;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -228,14 +229,14 @@ module bcr_vote
     end
   end
 
-  // Tile bookkeeping: a decoder is done with the tile after its beat of the last line
+  // The next tile's beats wait from the tile's last beat until the table is clear.
   always_ff @(posedge clk) begin
     if (rst) begin
-      done <= 8'd0;
+      tile_finished <= 1'b0;
     end else if (clear) begin
-      done <= 8'd0;
+      tile_finished <= 1'b0;
     end else if (granting & last_line) begin
-      done[grant_index] <= 1'b1;
+      tile_finished <= 1'b1;
     end
   end
 
@@ -324,6 +325,6 @@ module bcr_vote
   end
 
   // the event pulses must see one more clock to fall
-  assign vote_active = rst | (|eligible) | (&done) | (state != IDLE) | result_event | drop_event;
+  assign vote_active = rst | line_end[turn] | tile_finished | (state != IDLE) | result_event | drop_event;
 
 endmodule

@@ -55,6 +55,9 @@ flags:
   its configuration while it is set.
 * ``config_pending`` (``hclk``), set by ``hrst``, by every configuration write and by ``config_request``,
   and cleared when a transfer starts.
+* ``config_stale`` (``hclk``), set by ``hrst`` and by every configuration write at the edge where it
+  lands, and cleared once no transfer is pending or in progress. It reaches the core through a plain
+  synchronizer as ``config_changing``, within four ``clk`` cycles of the write.
 
 Tile receiver
 -------------
@@ -65,12 +68,22 @@ buffer. ``tile_ready`` is a flip-flop, so a beat can arrive two cycles after the
 (one for ``tile_ready``, one for the input register), and the skid buffer holds these two.
 
 The receiver writes a beat one cycle after it arrives, at the bank and address that ``bank_of`` and
-``bank_address_of`` give for its row and word. Beat 0 of a tile is written only while the sequencer's
-``accept_enable`` and the configuration allow a new tile (see :doc:`../interface`). To keep ``tile_ready``
-low already in the cycle after a tile's last beat, the receiver follows the link's own beat count from the
-port, and at a tile boundary ``tile_ready`` also needs the start conditions. ``tile_loaded`` pulses one
-cycle after the receiver presents the last beat to the banks, and the tile counts as open until then, so no configuration can be
-applied under a tile that is still being written.
+``bank_address_of`` give for its row and word. Two conditions govern a tile boundary. The link takes
+beats there only while the sequencer's ``accept_enable`` is 1 and ``link_enable`` holds (the core is
+configured and ``CTRL.enable`` is 1 both in the applied configuration and in the synchronized register
+copy). Beat 0 is written only while ``start_enable`` also holds, which adds that no configuration is
+stale or waiting. A beat 0 taken during a configuration change therefore waits at the head of the skid
+buffer, the following beats fill it, and ``tile_ready`` falls, while NOFIRST beats at a boundary keep
+flowing at full rate because they are dropped as they arrive.
+
+To keep ``tile_ready`` low already in the cycle after a tile's last beat, the receiver follows the link's
+own beat count from the port, and its last beat sets ``link_closing``, which keeps the boundary closed
+until ``tile_loaded``, when the sequencer's ``accept_enable`` takes over. ``tile_ready`` is formed as two
+candidates from flip-flops, one for a cycle with a handshake and one without, and the port's
+``tile_valid`` and ``tile_first`` only select between them, so the input-to-``tile_ready`` path is a
+few gates. ``tile_loaded`` pulses one cycle after the receiver presents the last beat to the banks, and
+the tile counts as open until then, so no configuration can be applied under a tile that is still being
+written.
 
 Sequencer
 ---------
@@ -149,7 +162,13 @@ to return, which is about 11.5 ns for the configuration and 13 ns for the status
 20 ns and 24 ns of waiting.
 
 The core holds a captured configuration until the engine is empty (no open tile in the receiver, no tile
-in the engine) and then applies it in one cycle. While it waits, the receiver starts no new tile. After
+in the engine) and then applies it in one cycle. While it waits, and while ``config_changing`` is 1, the
+receiver writes no beat 0. ``config_stale`` falls only after the four phases of the transfer that
+carried the written values have ended, so ``config_changing`` overlaps ``config_waiting``, which rises at
+the capture, and no tile can start between the two. ``CTRL.enable`` also crosses on its own through a
+synchronizer (``register_enable``), so that a write that clears it closes the link at once. Both levels
+are single bits taken straight from ``hclk`` flip-flops; the configuration itself only ever crosses
+through the handshake. After
 ``rst`` the core has no configuration, so the receiver keeps ``tile_ready`` at 0 until the first one
 arrives, which it applies at once because the engine is empty.
 
@@ -174,3 +193,8 @@ snapshot must never mix two). It passes, and it fails on a copy whose held data 
 on a copy in which ``rst`` does not set ``config_request``. It does not fail on a copy without the settle
 wait: in a zero-delay simulation the capture of a cut request always lands before the reload, so that wait
 rests on the timing argument above.
+
+The unit testbench does not look at ``config_changing`` or ``register_enable``. The engine's testbench
+does: its ``registers`` and ``bus_reset`` runs start a tile right after a configuration write and its
+read-back and expect the new configuration, and its ``protocol`` run expects NOFIRST beats at full rate
+right after a write of ``CTRL``.

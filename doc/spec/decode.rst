@@ -257,8 +257,13 @@ character by its position, so equal characters at different places do not cancel
 Processing a candidate
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The vote unit serves the eight decoders with rotating priority and takes one beat at a time. A beat
-without a candidate takes one cycle. A candidate goes through these steps, one cycle each:
+The vote unit takes the line-end beats in a fixed turn: decoder 0 to decoder 7 of line 0, then the same
+for line 1, and so on, where decoder :math:`i` is direction :math:`\lfloor i/4 \rfloor` and symbology
+family :math:`i \bmod 4` (EAN and UPC, Code 128, Code 39, Interleaved 2 of 5). Every decoder gives
+exactly one beat per line, in line order, so the turn only needs a three-bit counter, and the beats of
+the tile reach the table in line order whatever the two streams' lead over each other. A decoder whose
+beat is ready out of turn holds it. A beat without a candidate takes one cycle. A candidate goes
+through these steps, one cycle each:
 
 #. Take the beat into the candidate register.
 #. Compute its tag.
@@ -274,17 +279,20 @@ A new string thus takes four cycles, a repeated one six, and each tag collision 
 waits in the candidate register until the result transmitter takes it.
 
 Agreement counts lines, not candidates: the same line read by both a forward and a reverse decoder, or
-read twice, counts once. The result's line mask holds the three lines that agreed. A string is sent at
-most once per tile, because an entry sends only on its third line.
+read twice, counts once. Because the table sees the lines in order, the result's line mask holds the
+three lowest-numbered lines that read the string, and the same turn decides which candidate a full table
+drops. The model (``vote_tile``) walks the lines in the same order, forward candidates before reverse
+ones, so its masks and drops are exact. A string is sent at most once per tile, because an entry sends
+only on its third line.
 
 Clearing
 ~~~~~~~~
 
-The table belongs to one tile at a time. A decoder has finished a tile when its beat of line 14 (the last
-line, always in the tile's last batch) with ``line_end_tile_end`` has been taken. From then on the vote
-unit leaves that decoder's beats, which belong to the next tile, waiting. When all eight decoders have
-finished and the vote unit is idle, which means the last candidate has been voted on and any result has
-been handed to the transmitter, all valid bits clear in one cycle and the next tile's beats are served.
+The table belongs to one tile at a time. The tile is finished when decoder 7's beat of line 14 (the last
+line, always the last line of the tile's last batch) with ``line_end_tile_end`` has been taken. The turn
+then stops until the vote unit is idle, which means the last candidate has been voted on and any result
+has been handed to the transmitter. All valid bits then clear in one cycle, and the turn goes on with
+decoder 0 of the next tile's line 0.
 
 The table is never cleared at the tile link's handshake. The next tile is accepted while the current
 tile's last batches are still being decoded, so clearing there would drop entries that later lines of the
@@ -294,13 +302,15 @@ identical string.
 Throughput
 ~~~~~~~~~~
 
-A tile has at most 15 lines times 8 decoders, 120 beats. With every beat a repeated candidate, the vote
-unit needs 120 times 6, 720 cycles, plus the arbitration and one clearing cycle, against the tile period
-of at least 2,400 cycles at four lanes (15 lines, 4 batches). Tag collisions add three cycles each; with
-8-bit tags and at most 64 entries they are rare, but the bound is statistical, not a guarantee.
+A tile has 15 lines times 8 decoders, 120 beats. With every beat a repeated candidate, the vote unit
+needs 120 times 6, 720 cycles, plus one clearing cycle, against the tile period of at least 2,400 cycles
+at four lanes (15 lines, 4 batches). Tag collisions add three cycles each; with 8-bit tags and at most 64
+entries they are rare, but the bound is statistical, not a guarantee.
 
-The decoders hold only while their line-end beat waits. A decoder set thus keeps up with one element a
-cycle, apart from about one cycle per line and any wait for the vote unit.
+The decoders hold only while their line-end beat waits. The fixed turn can make a decoder set wait for
+the other set to finish the same line, so the two streams stay within about a line of each other. A
+decoder set thus keeps up with one element a cycle, apart from about one cycle per line and any wait for
+the vote unit.
 
 Counters
 ~~~~~~~~
