@@ -69,10 +69,19 @@ module bcr_result_tx (
     end
   end
 
+  // Markers are reset so that no control output is unknown before the first result
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (rst) begin
+      res_first <= 1'b0;
+      res_last <= 1'b0;
+    end else if (load) begin
       res_first <= beat == 3'd0;
       res_last <= beat == beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       case (beat)
         3'd1: res_data <= chars[63:0];
         3'd2: res_data <= chars[127:64];
