@@ -1,20 +1,6 @@
 Tile store and lane memory path
 ===============================
 
-.. note::
-
-   Interface changes against the working contract, for the edge and control units:
-
-   * Port ``p`` of a lane only asks banks whose index has bit 0 equal to ``p``, that is words of
-     parity ``p``. The two words of one row therefore always use different ports.
-   * ``bcr_line_setup`` answers in seven cycles: ``setup_valid`` in cycle 0, ``result_valid`` in cycle 7.
-   * ``sample_value`` is 0 for a sample outside the tile.
-   * ``bcr_lane_fetch`` has an extra output ``fetch_busy``. The lane's clock enable must contain it,
-     together with ``rst`` and ``line_start``.
-   * ``lane_reading`` rises in the cycle after ``line_start``.
-
-   The geometry formulas are those of the contract, unchanged, and the bank map has no skew.
-
 The tile store holds one 128x128 tile of 8-bit pixels in eight banks of 256 words of 64 bits. Four lanes
 read it at the same time, each walking its own scanline one sample per cycle at best. A lane asks for the
 words that its samples need, the bank arbiter grants each bank to one address per cycle, and the read
@@ -157,8 +143,8 @@ A deeper queue only helps flat lines, whose new word columns then stall less.
 Line setup
 ----------
 
-``bcr_line_setup`` computes the start and step of line ``k`` from the tile's angle and pitch with the
-formulas of the contract, in integers. Positions are signed 20-bit numbers with 10 fraction bits.
+``bcr_line_setup`` computes the start and step of line ``k`` from the tile's angle and pitch, in
+integers. Positions are signed 20-bit numbers with 10 fraction bits.
 The direction is ``d = (cos, sin)`` with ``SIN[i] = round(1024 sin(2 pi i / 1024))`` and
 ``cos(a) = SIN[a + 256]``, and the normal is ``n = (-sin, cos)``.
 
