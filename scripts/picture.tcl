@@ -1,0 +1,14 @@
+# A picture of the placed design. Environment: PICTURE_DEF, PICTURE_PNG.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach ram {fakeram_256x64 fakeram7_256x32 fakeram7_64x256} { read_lef $platform/lef/$ram.lef }
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros and pins; the supply straps would hide them
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend hidden -display_option [list "Layers/$layer" false]
+}
+save_image -resolution 0.2 {*}$hidden $::env(PICTURE_PNG)
