@@ -1,10 +1,10 @@
 """Whole-tile model: fifteen lines, edges, decoders and the vote."""
 
-from model import decode, edges, geometry, vote
+from model import decode, edges, geometry, params, vote
 from model.vote import packets  # noqa: F401
 
 LINES = 15
-DEFAULT_CONFIG = {'edge_threshold_min': 0x10, 'symbology_enable': 0x3F, 'lanes': 4}
+DEFAULT_CONFIG = {'edge_threshold_min': 0x10, 'symbology_enable': 0x3F, 'lanes': params.LANES}
 
 
 def tile_lines(pixels, angle, pitch, config=None):

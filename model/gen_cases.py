@@ -17,10 +17,9 @@ CASES = os.path.join(ROOT, 'tests', 'cases')
 WORKLOAD_ANGLE = 256
 PITCH = 0x20
 
-# Worst orientation of the lane memory path at four lanes (python3 -m model.orientation_sweep):
-# all fifteen lines coincide near the vertical, so every lane reads the same bank sequence
-WORST_ANGLE = 770
-WORST_PITCH = 0
+# Worst orientation of the lane memory path at three lanes (python3 -m model.orientation_sweep)
+WORST_ANGLE = 832
+WORST_PITCH = 48
 QUIET = 8
 SMALLEST_MODULE = 1.5
 RATIO = 3.0
@@ -208,7 +207,7 @@ def banded(case, first, count, note):
 
 def two_lines():
     case = CaseSet('two_lines', 106, 'A symbol read on exactly two lines, which must give no result. Line '
-                   '12 opens the last batch, in which lane 3 is idle at four lanes.')
+                   '12 opens the last batch, which at four lanes leaves lane 3 idle.')
     tile = banded(case, 11, 2, 'lines 11 and 12')
     check(not tile['results'], 'two lines gave a result')
     tile = banded(case, 12, 2, 'lines 12 and 13')

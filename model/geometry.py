@@ -269,7 +269,7 @@ class Arbiter:
         return grants
 
 
-def batch_cycles(line_parameters, skew=None, limit=20000):
+def batch_cycles(line_parameters, skew=None, limit=20000, arbiter=None):
     """Cycles from the first line_start of a batch to the last sample_valid of the batch.
 
     line_parameters holds the (start_x, start_y, step_x, step_y) of each lane's line, or None for
@@ -277,7 +277,8 @@ def batch_cycles(line_parameters, skew=None, limit=20000):
     sequencer runs one line setup at a time. Returns (cycles, per-lane cycles of the line)."""
     skew = SKEW if skew is None else skew
     lanes = len(line_parameters)
-    arbiter = Arbiter(lanes)
+    # the arbiter's priority pointers carry over from the batch before, as in the RTL
+    arbiter = arbiter or Arbiter(lanes)
     fetch = [None] * lanes
     start_cycle = [None] * lanes
     stagger = SETUP_LATENCY + 1
@@ -313,11 +314,12 @@ def tile_scan_cycles(angle, pitch, lanes=4, skew=None):
     """Sampling cycles of a tile: the sum over batches of batch_cycles, lines k = 0..14 handed
     to lanes in order. Sequencer and edge-writer overheads between batches are not included."""
     total = 0
+    arbiter = Arbiter(lanes)
     for first in range(0, LINES, lanes):
         parameters = []
         for j in range(lanes):
             k = first + j
             parameters.append(line_setup(angle, pitch, k) if k < LINES else None)
-        cycles, _ = batch_cycles(parameters, skew)
+        cycles, _ = batch_cycles(parameters, skew, arbiter=arbiter)
         total += cycles
     return total

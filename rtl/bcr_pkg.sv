@@ -2,7 +2,7 @@
 package bcr_pkg;
 
   // lanes and lines
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int LINES = 15;
   localparam int BATCHES = (LINES + LANES - 1) / LANES;
   localparam int LINE_SAMPLES = 181;

@@ -9,11 +9,11 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
 sys.path.insert(0, ROOT)
 
-from model import decode, symbols, vote  # noqa: E402
+from model import decode, params, symbols, vote  # noqa: E402
 from model.vote import packets  # noqa: E402
 
 LINES = 15
-LANES = 4
+LANES = params.LANES
 REGION_RECORDS = 128
 MAX_LINES = 2000
 SYMBOLS = [

@@ -13,7 +13,7 @@ REPO = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, REPO)
 
 from model.edges import element_stream, line_records, region_words, region_words_of  # noqa: E402
-from model import geometry, render, symbols  # noqa: E402
+from model import geometry, params, render, symbols  # noqa: E402
 
 LINES = 15
 SAMPLES = 181
@@ -116,7 +116,7 @@ def make_line(generator, tile):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(REPO, "build", "edge"))
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=params.LANES)
     parser.add_argument("--tiles", type=int, default=12)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",

@@ -7,14 +7,14 @@ import numpy
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
-from model import geometry  # noqa: E402
+from model import geometry, params  # noqa: E402
 
-LANES = 4
+LANES = params.LANES
 SEED = 20
 # (angle, pitch): the axes, a diagonal, steep and shallow lines, pitch 1 pixel, and the worst points
-# of the sweep at four lanes (770, 0) and at a pitch of one pixel or more (276, 16)
+# of the sweep at four lanes (770, 0), at a pitch of one pixel or more (276, 16), and at three lanes (832, 48)
 ORIENTATIONS = [(0, 64), (128, 40), (256, 128), (300, 200), (700, 255), (1000, 16), (260, 16),
-                (276, 16), (770, 0)]
+                (276, 16), (770, 0), (832, 48)]
 
 
 def main():

@@ -22,7 +22,14 @@ verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-li
   "$repo/tb/models/fakeram_256x64.sv" \
   "$repo/tests/unit/memory/bcr_memory_tb.sv" > "$out/build.log"
 
-"$out/obj/bcr_memory_tb" +vectors="$out" | tee "$out/run.log"
+# a pipe into tee would hide the bench's exit status, so the log is written first
+status=0
+"$out/obj/bcr_memory_tb" +vectors="$out" > "$out/run.log" 2>&1 || status=$?
+cat "$out/run.log"
+if [ "$status" -ne 0 ]; then
+  echo "FAIL: the memory bench exited with $status"
+  exit 1
+fi
 
 # a flipped expected sample must be caught
 if "$out/obj/bcr_memory_tb" +vectors="$out" +flip=60 > "$out/run_flip.log" 2>&1; then
