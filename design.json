@@ -85,7 +85,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=bus_reset",
-      "+test=review"
+      "+test=review",
+      "+test=angles"
     ],
     "timescale": "1ns/1ps"
   },

@@ -224,7 +224,98 @@ def late_third():
     return case
 
 
-SETS = (workload, symbologies, orientations, overflow, same_string, two_lines, late_third)
+def dark_border():
+    case = CaseSet('dark_border', 108, 'A symbol read on exactly three lines, 4 to 6, with a dark border across '
+                   'the end of every line. Lines 4 to 6 each start right after a line of their own lane whose last '
+                   'edge is the strong falling edge of the border, and their own first edge falls too: that edge '
+                   'must still be found, or the result is lost.')
+    pitch = 0x40
+    first, count = 4, 3
+    widths, text = symbols.encode(symbols.CODE128_ID, '12')
+    across = (first - 7 + (count - 1) / 2) * pitch / 16
+    height = ((count - 1) / 2 + 0.4) * pitch / 16
+    blur = round(case.rng.uniform(0.4, 0.6), 2)
+    noise = round(case.rng.uniform(2.0, 3.0), 2)
+    pixels, module = render.render(widths, WORKLOAD_ANGLE, pitch, case.rng, module=1.6, blur=blur, noise=noise,
+                                   paper=215, ink=35, shift=(-14.0, across), height=height)
+    pixels = pixels.copy()
+    pixels[112:, :] = 35
+    case.add(pixels, WORKLOAD_ANGLE, pitch, 'Code 128 "%s", angle %d, module %.2f px, blur %.2f, noise %.2f, '
+             'pitch 0x%02X, lines 4 to 6, rows 112 to 127 dark' % (text, WORKLOAD_ANGLE, module, blur, noise, pitch))
+    tile = case.tiles[-1]
+    check(lines_read(tile) == [4, 5, 6] and len(tile['results']) == 1, 'dark_border needs one result of lines 4 to 6')
+    return case
+
+
+def cut_quiet(case, along, first, reverse):
+    """Code 39 "7" at a quarter turn on lines first to first + 2 (pitch 0x40), moved along the lines so that
+    the tile edge cuts its quiet zone at one end. The other end ends two modules before a dark border, so that
+    only the cut end can give a start."""
+    pitch = 0x40
+    module = 1.6
+    widths, text = symbols.encode(symbols.CODE39_ID, '7', ratio=2.5)
+    across = (first - 6) * pitch / 16
+    height = 1.4 * pitch / 16
+    blur = round(case.rng.uniform(0.4, 0.6), 2)
+    noise = round(case.rng.uniform(2.0, 3.0), 2)
+    pixels, module = render.render(widths, WORKLOAD_ANGLE, pitch, case.rng, module=module, blur=blur, noise=noise,
+                                   reverse=reverse, paper=215, ink=35, shift=(along, across), height=height)
+    pixels = pixels.copy()
+    length = sum(widths) * module
+    if reverse:
+        border = int(round(63.5 - length / 2 + along - 2 * module))
+        pixels[:border, :] = 35
+        rows = 'rows 0 to %d dark' % (border - 1)
+    else:
+        border = int(round(63.5 + length / 2 + along + 2 * module))
+        pixels[border:, :] = 35
+        rows = 'rows %d to 127 dark' % border
+    case.add(pixels, WORKLOAD_ANGLE, pitch, 'Code 39 "%s", angle %d, module %.2f px, blur %.2f, noise %.2f%s, ratio 2.5, '
+             'pitch 0x%02X, lines %d to %d, moved %.4f px, %s' % (text, WORKLOAD_ANGLE, module, blur, noise,
+                                                           ', reversed' if reverse else '', pitch, first, first + 2,
+                                                           along, rows))
+    tile = case.tiles[-1]
+    check(lines_read(tile) == list(range(first, first + 3)) and len(tile['results']) == 1,
+          '%s needs one result of lines %d to %d' % (case.name, first, first + 2))
+    return tile
+
+
+def start_quiet():
+    case = CaseSet('start_quiet', 4, 'A Code 39 symbol whose quiet zone before its start is cut by the tile edge '
+                   'to a third of the start character: on line 4, three times the quiet zone exceeds the start '
+                   'character by one sixteenth of a pixel. Read forward on lines 4 to 6 only.')
+    cut_quiet(case, -9.61875, 4, False)
+    return case
+
+
+def end_quiet():
+    case = CaseSet('end_quiet', 1, 'A reversed Code 39 symbol whose quiet zone at the end of the lines is cut by '
+                   'the tile edge to a third of its start character, so that the width of the trailing run decides '
+                   'the reverse read. Read on lines 3 to 5 only.')
+    cut_quiet(case, -9.7734375, 3, True)
+    return case
+
+
+def bad_start():
+    case = CaseSet('bad_start', 109, 'An Interleaved 2 of 5 symbol whose first start space is four modules wide, '
+                   'more than half the start pattern, so that no forward read may start there. Only lines that '
+                   'read it in reverse, from its stop, count.')
+    widths, text = symbols.encode(symbols.I2OF5_ID, '12345', ratio=RATIO)
+    widths = list(widths)
+    widths[1] = 4
+    blur = round(case.rng.uniform(0.4, 0.6), 2)
+    noise = round(case.rng.uniform(2.0, 3.0), 2)
+    pixels, module = render.render(widths, 128, PITCH, case.rng, module=1.6, blur=blur, noise=noise)
+    case.add(pixels, 128, PITCH, 'I2of5 "%s" with a start space of 4 modules, angle 128, module %.2f px, blur %.2f, '
+             'noise %.2f, ratio %.1f' % (text, module, blur, noise, RATIO))
+    tile = case.tiles[-1]
+    check(len(tile['results']) == 1 and tile['results'][0]['line_mask'] == 0x5004,
+          'bad_start needs its one result from lines 2, 12 and 14')
+    return case
+
+
+SETS = (workload, symbologies, orientations, overflow, same_string, two_lines, late_third, dark_border, start_quiet,
+        end_quiet, bad_start)
 
 
 # Read rate: one symbol of each symbology at 1.5 to 1.6 px a module, at every angle where it fits
