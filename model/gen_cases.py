@@ -314,8 +314,22 @@ def bad_start():
     return case
 
 
+def word_boundary():
+    case = CaseSet('word_boundary', 110, 'Code 128 symbols on steep lines a little off the vertical, whose bars cross '
+                   'the word boundaries of the tile. A sample next to a word boundary reads two words of each row, '
+                   'and at these angles the right-hand word of the upper row is often granted after the other '
+                   'three because other lanes ask for the same banks. Pixel select must wait for it: a sample '
+                   'taken from the earlier word of its cache entry moves or loses the edges of line 1, which '
+                   'changes the line mask of the result.')
+    for angle in (832, 836, 844):
+        tile = case.symbol(symbols.CODE128_ID, '1234', angle)
+        check(lines_read(tile)[:3] == [0, 1, 2] and len(tile['results']) == 1,
+              'word_boundary at angle %d needs one result of lines 0 to 2' % angle)
+    return case
+
+
 SETS = (workload, symbologies, orientations, overflow, same_string, two_lines, late_third, dark_border, start_quiet,
-        end_quiet, bad_start)
+        end_quiet, bad_start, word_boundary)
 
 
 # Read rate: one symbol of each symbology at 1.5 to 1.6 px a module, at every angle where it fits
