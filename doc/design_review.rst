@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work started, and again later from a second reading of the plan and
+the requirements. Each row below is a case that the plan got wrong, worked through concretely, with the
+fix that the specification adopted and the test or run that shows the fault is gone. Bench runs are named
+by their plusargs (``+test=NAME``) in ``tb/bcr_engine_tb.sv``. Every run named below passes on the RTL
+of the commit that the README's results table gives.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - The platform's simulation models of ``fakeram_256x64`` and ``fakeram7_256x32`` OR a write into the
+       old word and start unknown. Tile 2's dark bar (0x18) over tile 1's paper (0xE0) reads back 0xF8,
+       so tile 2 decodes wrongly and a later batch's edge records merge with an earlier one's.
+     - high
+     - Plain-overwrite models of all three macros in ``tb/models/``, used by every bench.
+     - ``+test=review`` writes a word and then its complement at one address of each macro model;
+       ``+test=workload`` decodes eight tiles in a row.
+   * - DR-2
+     - At four lanes the last batch carries lines 12 to 14, so lane 3 is idle and its region still holds
+       line 7 from two batches earlier. A symbol read only on lines 6 and 7 would reach three votes.
+     - high
+     - The sequencer keeps a record count for every region of every batch, zero for an idle lane or a
+       line that misses the tile, and the edge store never streams past it. Each vote entry keeps a mask
+       of the lines that read it, so agreement counts distinct lines.
+     - ``+test=review`` runs set ``two_lines`` (a symbol on exactly two lines, one of them line 12):
+       no result. ``+test=angles`` sends tiles whose outer lines miss the tile. Murphi model
+       ``edge_lists.m``. At the chosen three lanes every batch is full, so the idle-lane case itself
+       arises only at four or five lanes.
+   * - DR-3
+     - Clearing the vote table at the tile link's handshake sends a string of the previous tile again and
+       lets stale entries swallow the next tile's identical string.
+     - medium
+     - Every batch carries its tile tag, and the table clears only after the tile's last batch has been
+       voted on (see SR-1 below).
+     - ``+test=review`` runs set ``same_string``: exactly one result per tile.
+   * - DR-4
+     - A re-synchronized ``hresetn`` keeps the ``hclk`` logic in reset two cycles after ``hresetn`` rises
+       while ``hreadyout`` is 1, so a write in the first cycle is acknowledged and dropped.
+     - high
+     - ``hresetn`` is released synchronously by the SoC and used directly as the synchronous reset of
+       the ``hclk`` domain, timed as an input within the 1.0 ns budget.
+     - ``+test=bus_reset``: write and read back in the first cycle after ``hresetn`` ends.
+   * - DR-5
+     - Resetting the held data of ``bcr_cdc`` while the core's capture is two ``clk`` edges away gives the
+       core a mix of old and reset bits.
+     - high
+     - Only request and acknowledge state is reset, never held data.
+     - ``+test=bus_reset`` asserts ``hresetn`` at each cycle of a configuration handshake and compares
+       the core's behaviour with what the register file reads back.
+   * - DR-6
+     - After a reset of one domain alone the core and the register file disagree on the configuration.
+     - medium
+     - Whenever either reset ends, the register file sends its whole configuration. After ``hresetn``
+       the core applies it at the next tile boundary. After ``rst_n`` see SR-2.
+     - ``+test=core_reset`` and ``+test=bus_reset``, each in mid-traffic.
+   * - DR-7
+     - With a plain synchronous reset, ``tile_ready`` and ``res_valid`` stay 1 up to the edge at which
+       the logic resets, so the localizer counts a beat that is never stored, and a packet cut after two
+       beats runs into the next one.
+     - medium
+     - Both outputs are cleared one clock before the rest of the core resets (see SR-3), and every header
+       beat carries ``res_first``, so a consumer drops a packet that a reset cut short.
+     - ``+test=core_reset``: reset with a beat offered and with a packet half sent.
+   * - DR-8
+     - Eight chains can't be balanced within 10% when one of them holds only the ``hclk`` registers.
+     - medium
+     - The seven ``clk`` chains are balanced within 10%, and the ``hclk`` chain is as long as its
+       registers make it.
+     - ``scripts/check_floorplan.tcl`` on the placed design, and the scan shift simulation.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - SR-1
+     - The table clears when the decoders finish a tile's last batch, but the vote unit may still be
+       searching for the last candidate. Lines 2 and 7 hold a string, line 14 is the third to read it,
+       and the clear lands during the search, so no result is sent.
+     - high
+     - The tile-end marker travels behind the last candidates of all eight decoders, and the table
+       clears only when the vote unit has retired it and handed any result to the transmitter. The next
+       tile's candidates wait until then.
+     - ``+test=review`` (set ``late_third``: the third reading is on line 14).
+   * - SR-2
+     - After ``rst_n`` alone, the register file sees the end of the core's reset through a synchronizer
+       and sends the configuration about 10 ns later, while the localizer's waiting tile is already
+       accepted and processed with reset values.
+     - high
+     - After its reset the core holds ``tile_ready`` at 0 until it has received and applied a
+       configuration. It asks for one with a flag that stays set until the configuration is captured, so
+       a short reset pulse is not missed.
+     - ``+test=core_reset``: non-default configuration, tile offered right after reset.
+   * - SR-3
+     - An asynchronous fall of ``tile_ready`` and ``res_valid`` at ``rst_n`` can land inside the setup
+       window of the localizer and of the result consumer, which are still running.
+     - medium
+     - ``rst_n`` is synchronized on assertion as well as release. The output flops clear on the first
+       synchronized edge and the rest of the core one clock later.
+     - ``+test=core_reset`` checks that both outputs only change at a ``clk`` edge.

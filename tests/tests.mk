@@ -1,0 +1,49 @@
+# Test targets: the suite that CI runs, the model checks, and the function group of sign-off
+
+PYTHON        ?= python3
+SIGNOFF_CI     = build/signoff/ci
+CI_THREADS    ?= 8
+
+.PHONY: test test-model test-units test-function model cases
+
+# The suite: every step runs, failures are tallied, and the last line counts passes and failures
+test:
+	scripts/run_tests.sh \
+	    model-tests    "$(MAKE) --no-print-directory test-model" \
+	    unit-benches   "$(MAKE) --no-print-directory test-units" \
+	    function       "$(MAKE) --no-print-directory test-function" \
+	    place          "$(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) synth place" \
+	    floorplan      "$(MAKE) --no-print-directory check-floorplan" \
+	    floorplan-bad  "$(MAKE) --no-print-directory check-floorplan-bad" \
+	    equivalence    "$(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) eqcheck" \
+	    early          "$(MAKE) --no-print-directory early" \
+	    scan-shift     "$(MAKE) --no-print-directory scan-sim" \
+	    scan-shift-bad "$(MAKE) --no-print-directory scan-sim-bad" \
+	    reset-x        "$(MAKE) --no-print-directory xprop-sim" \
+	    reset-x-bad    "$(MAKE) --no-print-directory xprop-sim-bad"
+
+# Unit tests of the reference model
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+# Unit benches against the model; each also shows that it fails on a bad input
+test-units:
+	bash tests/unit/control/run.sh
+	bash tests/unit/memory/run.sh
+	bash tests/unit/edges/run.sh
+	bash tests/unit/decode/run.sh
+
+# Sign-off's function group on the RTL: the lock, design.json, the bench, its coverage and its mutants.
+# The verdict is PARTIAL (exit 0) when all of these pass or are pending, FAIL (exit 1) otherwise.
+test-function:
+	signoff run signoff/bcr_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
+
+# Murphi models of the grant protocol, the lane pipeline and the edge-list ownership (outside CI)
+model: model-memory model-edge-lists
+
+# Test case sets, regenerated from the model with fixed seeds
+cases:
+	$(PYTHON) -m model.gen_cases
+
+include model/murphi/memory.mk
+include model/murphi/edge_lists.mk
