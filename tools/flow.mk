@@ -39,7 +39,8 @@ ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
                -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 PLACED_DEF   = $(ORFS_RESULTS)/3_3_place_gp.def
 PLACED_NETLIST = $(ORFS_RESULTS)/3_3_place_gp.v
-FLOW_SCRIPTS = $(wildcard flow/*.tcl) flow/config.mk constraints/bcr_engine_shift.sdc
+FLOW_SCRIPTS = $(addprefix flow/,floorplan.tcl pdn.tcl pins.tcl place_checks.tcl scan_stitch.tcl scan_swap.tcl \
+                   tapcell.tcl config.mk) constraints/bcr_engine_shift.sdc
 
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(ORFS_RESULTS)
@@ -52,6 +53,38 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: constraints/bcr_engine_func.sdc
 $(PLACED_DEF): $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(FLOW_SCRIPTS)
 	rm -f $(ORFS_RESULTS)/1_synth.odb
 	$(ORFS_MAKE) $(ORFS_RESULTS)/3_3_place_gp.odb
+
+# Later stages, a database each. The stock flow does not follow its hook scripts, so a stage whose
+# scripts changed loses its first database, and the flow restarts there.
+RESIZED_ODB = $(ORFS_RESULTS)/3_place.odb
+CTS_ODB     = $(ORFS_RESULTS)/4_cts.odb
+GRT_ODB     = $(ORFS_RESULTS)/5_1_grt.odb
+ROUTED_ODB  = $(ORFS_RESULTS)/5_route.odb
+FINAL_DEF   = $(ORFS_RESULTS)/6_final.def
+FINAL_GDS   = $(ORFS_RESULTS)/6_final.gds
+FINAL_LOG   = $(ORFS_WORK)/logs/asap7/bcr_engine/base/6_report.log
+
+$(RESIZED_ODB): $(PLACED_DEF) flow/scan_buffers.tcl
+	rm -f $(ORFS_RESULTS)/3_4_place_resized.odb
+	$(ORFS_MAKE) $@
+
+$(CTS_ODB): $(RESIZED_ODB) flow/cts_prepare.tcl flow/cts_repair.tcl flow/timing_report.tcl
+	rm -f $(ORFS_RESULTS)/4_1_cts.odb
+	$(ORFS_MAKE) $@
+
+$(GRT_ODB): $(CTS_ODB) flow/route_repair.tcl
+	rm -f $@
+	$(ORFS_MAKE) $@
+
+$(ROUTED_ODB): $(GRT_ODB)
+	$(ORFS_MAKE) $@
+
+$(FINAL_DEF): $(ROUTED_ODB) flow/final_prepare.tcl flow/final_report.tcl
+	rm -f $(FINAL_LOG)
+	$(ORFS_MAKE) $@ $(ORFS_RESULTS)/6_final.sdc
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS_MAKE) $@
 
 # Equivalence of the placed netlist with the RTL. Scan is held off, and the scan outputs are
 # taken off both sides, since the RTL ties them low. The reference holds x where the RTL leaves
