@@ -1,17 +1,28 @@
-# bcr_engine: synthesis, layout through global placement, and the checks on it
+# bcr_engine: synthesis, layout to the GDS, and the checks on it
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES ?= rtl/bcr_pkg.sv $(filter-out rtl/bcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth place check-floorplan check-floorplan-bad eqcheck early picture clean
+.PHONY: synth place cts route final-def gds layout check-floorplan check-floorplan-bad eqcheck early picture clean
 
 include tools/flow.mk
 
 synth: $(SYNTH_NETLIST)
 
 place: $(PLACED_DEF)
+
+# Clock tree, routing and the final layout, a database each
+cts: $(CTS_ODB)
+
+route: $(ROUTED_ODB)
+
+final-def: $(FINAL_DEF)
+
+gds: $(FINAL_GDS)
+
+layout: $(FINAL_DEF) $(FINAL_GDS)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
@@ -27,11 +38,19 @@ eqcheck: eqcheck-run
 early: $(PLACED_DEF)
 	signoff run signoff/bcr_engine.toml --early $(PLACED_DEF)
 
-picture: build/picture/placed.png
+picture: build/picture/routed.png
 
 build/picture/placed.png: $(PLACED_DEF)
 	mkdir -p $(dir $@)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 1 scripts/picture.tcl
 
+build/picture/routed.png: $(FINAL_DEF) scripts/picture.tcl
+	mkdir -p $(dir $@)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 1 scripts/picture.tcl
+
 clean:
 	rm -rf build/synth build/orfs build/eqcheck build/picture
+
+# Test suite, model checks, and the simulator recipes of the scan and four-state benches
+include tests/tests.mk
+include tools/sim.mk

@@ -7,18 +7,20 @@ export PLATFORM        = asap7
 # Libraries and constraints; synthesis runs ahead of the flow at the slow corner
 export CORNER         = WC
 export ASAP7_USE_VT   = LVT SLVT
-export SDC_FILE       = constraints/bcr_engine_func.sdc
-export MODE_SDC_FILES = constraints/bcr_engine_shift.sdc constraints/bcr_engine_func.sdc
+export FUNC_SDC_FILE  = constraints/bcr_engine_func.sdc
+export SHIFT_SDC_FILE = constraints/bcr_engine_shift.sdc
+export SDC_FILE       = $(FUNC_SDC_FILE)
+export MODE_SDC_FILES = $(SHIFT_SDC_FILE) $(FUNC_SDC_FILE)
 
 RAM_NAMES              = fakeram_256x64 fakeram7_256x32 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lef/$(ram).lef)
 export ADDITIONAL_LIBS = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
-# Floorplan: a core of 5072 sites by 631 rows inside a 1.08 um margin, in a die of 1.6:1.
-# The placed cells (13,440 um2) grown by 15% for the clock tree and repair, with the SRAMs
-# (7,876 um2), fill half of it.
-export DIE_AREA           = 0 0 276.048 172.530
-export CORE_AREA          = 1.08 1.08 274.968 171.450
+# Floorplan: a core of 4744 sites by 590 rows inside a 1.08 um margin, in a die of 1.6:1.
+# The placed cells and taps (10,860 um2) grow by 15% through the clock tree, hold buffers and
+# repair, and with the SRAMs (7,876 um2) they fill half of it once routed.
+export DIE_AREA           = 0 0 258.336 161.460
+export CORE_AREA          = 1.08 1.08 257.256 160.380
 # The narrow revision keeps 50/56 of the width
 export NARROW_SHARE       = 0.892857
 export FOOTPRINT_TCL      = flow/pins.tcl
@@ -44,3 +46,27 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+
+# Timing at both corners, the SRAMs' single view in each
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN       = 10
+export CAP_MARGIN        = 10
+
+# Repair after placement, with buffers on the scan ports
+export PRE_RESIZE_TCL = flow/scan_buffers.tcl
+
+# Clock tree. Timing is repaired in the hook, once the port delays count from the built tree.
+export PRE_CTS_TCL            = flow/cts_prepare.tcl
+export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+                                -root_buf BUFx12_ASAP7_75t_L -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/cts_repair.tcl
+
+# Routing and finish
+export POST_GLOBAL_ROUTE_TCL = flow/route_repair.tcl
+export FILL_CELLS            = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export PRE_FINAL_REPORT_TCL  = flow/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -48,18 +48,21 @@ foreach {left right} $banks {
     set x [on_grid [expr {$x + $pair_width + $gap}] 0.054]
 }
 
+# The south row stands on the first 2.16 um line inside the core, so its pins meet the M4 tracks
+set south_y [expr {round(ceil($core_y0 / 2.16 - 1e-6)) * 2.16}]
+
 # Vote table in the south-east corner of the narrow outline, pins facing west
 set vote [lindex [macros_of fakeram7_64x256] 0]
 set vote_width 33.25
 set vote_x [on_grid [expr {$narrow_x - $vote_width}] 0.054]
-place $vote $vote_x $core_y0 R0
+place $vote $vote_x $south_y R0
 
 # Edge lists face each other across their channel, west of the vote unit's logic
 set lists [macros_of fakeram7_256x32]
 set list_width 8.36
 set list_x [on_grid [expr {$vote_x - 32.4 - 2 * $list_width - $channel}] 0.054]
-place [lindex $lists 0] $list_x $core_y0 MY
-place [lindex $lists 1] [on_grid [expr {$list_x + $list_width + $channel}] 0.054] $core_y0 R0
+place [lindex $lists 0] $list_x $south_y MY
+place [lindex $lists 1] [on_grid [expr {$list_x + $list_width + $channel}] 0.054] $south_y R0
 
 # Channels between facing pin edges: soft blockages keep the placer's random logic out,
 # so the pins have routing room; buffers and legalized cells may still go there.

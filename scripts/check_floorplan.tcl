@@ -89,7 +89,7 @@ proc check_all {} {
     if {[dict exists $by_master fakeram7_64x256]} {
         set vote [lindex [dict get $by_master fakeram7_64x256] 0]
         if {[$vote getOrient] ne "R0"} { miss "vote table is [$vote getOrient], pins not facing west" }
-        if {[[$vote getBBox] yMin] != [$core yMin] || [[$vote getBBox] xMax] < ($narrow_x - 2.0) * $dbu} {
+        if {[[$vote getBBox] yMin] - [$core yMin] >= round(2.16 * $dbu) || [[$vote getBBox] xMax] < ($narrow_x - 2.0) * $dbu} {
             miss "vote table is not in the south-east corner of the narrow outline"
         }
     }
