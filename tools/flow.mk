@@ -89,9 +89,9 @@ $(FINAL_GDS): $(FINAL_DEF)
 # Equivalence of the placed netlist with the RTL. Scan is held off, and the scan outputs are
 # taken off both sides, since the RTL ties them low. The reference holds x where the RTL leaves
 # a value free, and the inferred clock gates stand for the enables that they replace.
-EQ_DIR = build/eqcheck
+EQ_DIR = build/equivalence
 
-eqcheck-run: $(PLACED_DEF)
+equivalence-run: $(PLACED_DEF)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top bcr_engine $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
