@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES ?= rtl/bcr_pkg.sv $(filter-out rtl/bcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth place cts route final-def gds layout check-floorplan check-floorplan-bad eqcheck early picture clean
+.PHONY: synth place cts route final-def gds layout check-floorplan check-floorplan-bad equivalence early picture clean
 
 include tools/flow.mk
 
@@ -33,7 +33,7 @@ check-floorplan-bad:
 	status=0; FLOORPLAN_DEF=tests/cases/floorplan_bad/placed.def FLOORPLAN_CONFIG=tests/cases/floorplan_bad/config.mk \
 	    openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl || status=$$?; test $$status -eq 1
 
-eqcheck: eqcheck-run
+equivalence: equivalence-run
 
 early: $(PLACED_DEF)
 	signoff run signoff/bcr_engine.toml --early $(PLACED_DEF)
@@ -49,7 +49,7 @@ build/picture/routed.png: $(FINAL_DEF) scripts/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 1 scripts/picture.tcl
 
 clean:
-	rm -rf build/synth build/orfs build/eqcheck build/picture
+	rm -rf build/synth build/orfs build/equivalence build/picture build/scan build/xprop
 
 # Test suite, model checks, and the simulator recipes of the scan and four-state benches
 include tests/tests.mk
