@@ -54,3 +54,17 @@ clean:
 # Test suite, model checks, and the simulator recipes of the scan and four-state benches
 include tests/tests.mk
 include tools/sim.mk
+
+# The README's layout picture, a reduced copy of the routed picture
+doc/images/layout.png: build/picture/routed.png
+	mkdir -p $(dir $@)
+	convert $< -resize 900x -colors 64 PNG8:$@
+
+# Sign-off of the base revision: the layout to GDS, the whole sign-off run, then the project's own
+# checks on the routed netlist (scan shift through every chain) and on the RTL (no unknown control
+# output after reset)
+.PHONY: signoff
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/bcr_engine.toml
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(basename $(FINAL_DEF)).v
+	$(MAKE) --no-print-directory xprop-sim

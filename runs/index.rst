@@ -1,0 +1,45 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner in function mode. A run
+record (``runs/*.rst``) gives the cause, the fix and the report lines behind each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`01 sizing <2026-12-20-01-sizing>`
+     - ``5ad1ace``
+     - synthesis
+     - 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,036 (3 lanes)
+   * - :doc:`02 placement <2026-12-20-02-placement>`
+     - ``15632fe``
+     - global placement, scan stitched
+     - +40.5 (ideal clocks)
+     - 0
+     - -3.8 (not repaired)
+     - n/a
+     - n/a
+     - 12,150 (4 lanes)
+   * - :doc:`03 routed <2026-12-20-03-routed>`
+     - ``8e3ec7c``
+     - GDS, final DEF
+     - +34.2
+     - 0
+     - +6.8 (fast corner)
+     - 0 after global route
+     - 0
+     - 12,527
