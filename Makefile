@@ -1,7 +1,7 @@
 # bcr_engine: synthesis, layout to the GDS, and the checks on it
 
 SHELL := /bin/bash
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES ?= rtl/bcr_pkg.sv $(filter-out rtl/bcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
