@@ -43,3 +43,12 @@ record (``runs/*.rst``) gives the cause, the fix and the report lines behind eac
      - 0 after global route
      - 0
      - 12,527
+   * - :doc:`04 sign-off <2026-12-20-04-signoff>`
+     - ``9a02b74``
+     - whole sign-off run, FAIL (gatesim, crossings, ir, drc, record)
+     - +36.8
+     - 0
+     - +5.9 (fast corner)
+     - 0
+     - 176 markers (grid)
+     - 12,336

@@ -10,9 +10,10 @@ lanes, about 57,000 cells and eleven SRAM macros, and it ships in two revisions 
 ![Routed base revision](doc/images/layout.png)
 
 **Status.** The base revision is routed to GDS and meets setup and hold in both modes at the slow and
-fast corners, and the RTL passes its bench, coverage and mutant checks. It is **not signed off**: the
-items still open are listed in `signoff/pending` and under *Open items* below. The narrow revision has
-not been started.
+fast corners. The first whole sign-off run (run 04) ended in SIGNOFF FAIL, with 24 checks passed and five
+open: gate-level simulation (a bench fault, fixed and partly rerun), the core reset's crossing structure,
+static IR drop on VDD (3.83% against 3%), two DRC rules on the power grid, and the run record. It is
+**not signed off**. Every open item stands in `signoff/pending`. The narrow revision has not been started.
 
 ## Targets and results
 
@@ -25,11 +26,11 @@ own extraction where it says so, else from the flow's final report.
 | Core clock 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup uncertainty, 5% OCV | setup slack +36.8 ps (SS), +160 ps (FF) | sign-off `slack`, run 03 |
 | Hold, 8 ps uncertainty | +28.9 ps (SS), +5.9 ps (FF) | sign-off `slack`, run 03 |
 | AHB-Lite clock 400 MHz; scan shift 100 MHz | met; shift setup +341 ps, hold +6.8 ps | flow final report, run 03 |
-| Port budgets: tile link 650 ps, result stream 450 ps, AHB and scan 1.0 ns, from the mean clock arrival | in the SDC; port registers within 12.3 ps of the mean arrival of `clk` | flow final report, run 03 |
+| Port budgets: tile link 650 ps, result stream 450 ps, AHB and scan 1.0 ns, from the mean clock arrival | met; port registers within 12.3 ps of the mean arrival of `clk` | sign-off `sdc`, `slack` and `clocks`, run 04 |
 | Outline 1.6:1, long east-west | 258.336 x 161.460 um (1.600) | `flow/config.mk` |
 | Base utilization 50% | 50.0% (standard cells, taps and macros over the core) | flow final report, run 03 |
 | Signals on M1 to M7, M8 and M9 power | routing limited to M7; sign-off `routing` passes | run 03 |
-| Static IR drop 3% per rail | 2.3% in the flow's own analysis (no workload activity); sign-off `ir` open | run 03 |
+| Static IR drop 3% per rail | VDD 3.83% (open), VSS within 3%, at 56.6 mW of workload power and the assumed bump map | sign-off `ir`, run 04 |
 | SLVT at most 35% of cells | 2.0% of the placed logic cells | counted in the final DEF, run 03 |
 | Throughput: at most 600 cycles per line a lane carries, at the worst orientation | 395 (1,973 cycles over 5 lines per lane, angle 832, pitch 48) | bench `+test=workload`, commit `46eb3c6` |
 | About 50,000 cells | 56,885 at synthesis (three lanes) | run 01 |
@@ -37,6 +38,18 @@ own extraction where it says so, else from the flow's final report.
 | Narrow revision at 56% from the same netlist | not started | |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
+
+## Open items
+
+| Item | State |
+|---|---|
+| Gate-level simulation | the bench judged outputs before the first reset; fixed, workload run passes on the synthesized netlist, the rest not rerun |
+| Core reset crossing | the reset bypass is mapped with a consensus term, so `rst_n` reaches the core registers structurally; needs an RTL change |
+| IR drop on VDD | 3.83%: more M8 and M9 metal over the tile banks |
+| DRC on the power grid | 159 markers of M6 maximum width and 17 of V7 enclosure by M7, not yet diagnosed |
+| Surviving mutants | 4 of 30 survive (lane fetch clock-gate enable term, lost reset of a resampler's valid, a CDC settle bit, a clock gate's test enable); the bars are met |
+| RTL freeze | not declared |
+| Narrow revision, hand-off LEF and Liberty, `make signoff` from a clean checkout | not done |
 
 ## Layout of the repository
 
