@@ -18,7 +18,8 @@ Data flow
 A tile arrives as 2,048 beats of eight pixels in raster order. The tile receiver registers each beat at the
 north edge and writes it one cycle later into one of eight tile banks. When the last beat is in, the
 sequencer hands the fifteen scanlines to the lanes, one line per lane at a time, so a tile takes
-``ceil(15 / LANES)`` batches (four at four lanes).
+``ceil(15 / LANES)`` batches. The engine is built with three lanes, so a tile takes five batches (run 01
+in ``runs/`` records why).
 
 Each lane steps along its line one sample per pixel of line length, fetches the pixel words that it needs
 through the bank arbiter and the read crossbar, keeps them in its word cache and interpolates each sample

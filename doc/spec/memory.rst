@@ -205,9 +205,9 @@ swept at every fourth angle, and the worst point of four lanes was added to both
    * - 3
      - 5
      - angle 832, pitch 48
-     - 1,900
-     - 380.0
-     - 220 (37%)
+     - 1,903
+     - 380.6
+     - 219 (37%)
    * - 4
      - 4
      - angle 770, pitch 0
@@ -220,6 +220,12 @@ swept at every fourth angle, and the worst point of four lanes was added to both
      - 1,293
      - 431.0
      - 169 (28%)
+
+The engine is built with three lanes (``LANES`` in ``bcr_pkg``, chosen in run 01 of ``runs/``), so the
+first row binds. The figures are those of the cycle model, whose arbiter keeps its rotating priority from
+one batch to the next as the RTL does; the memory unit bench counts the same cycles at all ten
+orientations it runs. The top-level bench measures 1,973 cycles at angle 832, pitch 48 (395 a line),
+because the sequencer and the edge writer add a few cycles between batches.
 
 Angle 770 is 270.7 degrees, a line a little off the vertical, and pitch 0 puts all lines of a batch on
 top of each other, so lanes eight samples apart ask the same banks for other rows on every row. At a
