@@ -53,4 +53,6 @@ The grid needs more M8 and M9 metal over the banks. The bump map is an assumptio
 vertical width and 17 of the V7 enclosure by M7, in the 89 of 442 windows that the deck sampled. They are
 not diagnosed yet.
 
-*record.* ``runs/signoff.csv`` did not exist; a run with ``--record`` writes it.
+*record.* ``runs/signoff.csv`` did not exist. A later run with ``--record`` of placement, slack and power
+on the same layout wrote it (setup slack 0.036813 ns, hold slack 0.005935 ns, power 56.56 mW, the same
+figures as this run).

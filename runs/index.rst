@@ -1,8 +1,11 @@
 Runs
 ====
 
-One row per run that decided something. Slack figures are at the slow corner in function mode. A run
-record (``runs/*.rst``) gives the cause, the fix and the report lines behind each row.
+One row per run that decided something. Slack figures are at the slow corner in function mode, hold at
+the corner named. A run record (``runs/*.rst``) gives the cause, the fix and the report lines behind each
+row. ``runs/signoff.csv`` holds the main figures that the sign-off command's record check compares
+against; ``signoff run signoff/bcr_engine.toml --only placement,slack,power --record`` wrote it on the
+layout of run 03.
 
 .. list-table::
    :header-rows: 1
