@@ -10,10 +10,10 @@ lanes, about 57,000 cells and eleven SRAM macros, and it ships in two revisions 
 ![Routed base revision](doc/images/layout.png)
 
 **Status.** The base revision is routed to GDS and meets setup and hold in both modes at the slow and
-fast corners. The first whole sign-off run (run 04) ended in SIGNOFF FAIL, with 24 checks passed and five
-open: gate-level simulation (a bench fault, fixed and partly rerun), the core reset's crossing structure,
-static IR drop on VDD (3.83% against 3%), two DRC rules on the power grid, and the run record. It is
-**not signed off**. Every open item stands in `signoff/pending`. The narrow revision has not been started.
+fast corners. The first whole sign-off run (run 04) ended in SIGNOFF FAIL, with 24 checks passed. Open
+since then: gate-level simulation (a bench fault, fixed and partly rerun), the core reset's crossing
+structure, static IR drop on VDD (3.83% against 3%) and two DRC rules on the power grid; the run record
+has been written since. It is **not signed off**. Every open item stands in `signoff/pending`. The narrow revision has not been started.
 
 ## Targets and results
 
