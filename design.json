@@ -23,6 +23,7 @@
     "rtl/bcr_line_stepper.sv",
     "rtl/bcr_read_xbar.sv",
     "rtl/bcr_resampler.sv",
+    "rtl/bcr_reset_bypass.sv",
     "rtl/bcr_reset_sync.sv",
     "rtl/bcr_result_tx.sv",
     "rtl/bcr_sequencer.sv",
@@ -64,7 +65,9 @@
   "bench": {
     "top": "bcr_engine_tb",
     "files": [
+      "tb/models/AO22x1_ASAP7_75t_L.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/INVx1_ASAP7_75t_L.sv",
       "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeram7_64x256.sv",
       "tb/models/fakeram_256x64.sv",

@@ -22,7 +22,18 @@ module bcr_reset_sync (
   end
 
   // scan drives both resets from the port
-  assign rst_early = scan_mode ? ~rst_n : reset_sync;
-  assign rst = scan_mode ? ~rst_n : reset_delay;
+  bcr_reset_bypass u_early_bypass (
+    .scan_mode (scan_mode),
+    .test_reset(~rst_n),
+    .func_reset(reset_sync),
+    .reset     (rst_early)
+  );
+
+  bcr_reset_bypass u_bypass (
+    .scan_mode (scan_mode),
+    .test_reset(~rst_n),
+    .func_reset(reset_delay),
+    .reset     (rst)
+  );
 
 endmodule
