@@ -64,7 +64,7 @@ scan-sim-bad:
 # Unknowns after reset, in the four-state simulator's own start state with every register unknown
 XPROP_DIR    = build/xprop
 XPROP_RTL    = $(or $(RTL_FILES),rtl/bcr_pkg.sv $(filter-out rtl/bcr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-XPROP_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+XPROP_MODELS = tb/models/AO22x1_ASAP7_75t_L.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/INVx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
                tb/models/fakeram7_64x256.sv
 
 # Run the bench on RTL files $(1) in folder $(2), as one shell command
