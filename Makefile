@@ -54,6 +54,7 @@ clean:
 # Test suite, model checks, and the simulator recipes of the scan and four-state benches
 include tests/tests.mk
 include tools/sim.mk
+include scripts/checks.mk
 
 # The README's layout picture, a reduced copy of the routed picture
 doc/images/layout.png: build/picture/routed.png

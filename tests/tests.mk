@@ -15,6 +15,7 @@ test:
 	    place          "$(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) synth place" \
 	    floorplan      "$(MAKE) --no-print-directory check-floorplan" \
 	    floorplan-bad  "$(MAKE) --no-print-directory check-floorplan-bad" \
+	    layout-bad     "$(MAKE) --no-print-directory check-layout-bad" \
 	    equivalence    "$(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) equivalence" \
 	    early          "$(MAKE) --no-print-directory early" \
 	    scan-shift     "$(MAKE) --no-print-directory scan-sim" \
