@@ -8,6 +8,7 @@ RTL_FILES ?= rtl/bcr_pkg.sv $(filter-out rtl/bcr_pkg.sv,$(sort $(wildcard rtl/*.
 .PHONY: synth place cts route final-def gds layout check-floorplan check-floorplan-bad equivalence early picture clean
 
 include tools/flow.mk
+include tools/handoff.mk
 
 synth: $(SYNTH_NETLIST)
 
