@@ -5,7 +5,17 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES ?= rtl/bcr_pkg.sv $(filter-out rtl/bcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth place cts route final-def gds layout check-floorplan check-floorplan-bad equivalence early picture clean
+# Revision of the layout: base, or narrow with the east strip given to the neighbouring block
+REVISION ?= base
+ifeq ($(filter base narrow,$(REVISION)),)
+$(error REVISION is base or narrow, not '$(REVISION)')
+endif
+SIGNOFF_CONFIG_base   = signoff/bcr_engine.toml
+SIGNOFF_CONFIG_narrow = signoff/bcr_engine_narrow.toml
+SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(REVISION))
+
+.PHONY: synth place cts route final-def gds layout check-floorplan check-floorplan-bad compare-pins compare-pins-bad \
+        equivalence early picture clean
 
 include tools/flow.mk
 include tools/handoff.mk
@@ -27,17 +37,38 @@ layout: $(FINAL_DEF) $(FINAL_GDS)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
-	FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_CONFIG=flow/config.mk openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
+	FLOORPLAN_DEF=$(PLACED_DEF) FLOORPLAN_CONFIG=flow/config.mk FLOORPLAN_REVISION=$(REVISION) \
+	    openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
 
 # The same check must report misses on a known bad floorplan (exit 1, not a crash)
 check-floorplan-bad:
 	status=0; FLOORPLAN_DEF=tests/cases/floorplan_bad/placed.def FLOORPLAN_CONFIG=tests/cases/floorplan_bad/config.mk \
-	    openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl || status=$$?; test $$status -eq 1
+	    FLOORPLAN_REVISION=base openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl || status=$$?; test $$status -eq 1
+
+# Pins of the two revisions, on the final layouts unless PINS_STAGE names another result
+# (3_3_place_gp for the placed ones). Each layout is built by its own call, such as
+# make REVISION=narrow layout.
+PINS_STAGE ?= 6_final
+compare-pins:
+	python3 scripts/compare_pins.py $(foreach revision,base narrow,$(ORFS_WORK)/results/asap7/bcr_engine/$(revision)/$(PINS_STAGE).def)
+
+# The comparison must exit 1 on a narrow layout with a north pin one track off, two east pins
+# swapped and a pin missing, and name each of them
+PINS_BAD_LOG = build/pins_bad/compare.log
+compare-pins-bad:
+	mkdir -p $(dir $(PINS_BAD_LOG))
+	status=0; python3 scripts/compare_pins.py tests/cases/pins_bad/base.def tests/cases/pins_bad/narrow.def \
+	    > $(PINS_BAD_LOG) || status=$$?; cat $(PINS_BAD_LOG); test $$status -eq 1
+	grep -q '^MISS tile_data\[5\] differs' $(PINS_BAD_LOG)
+	grep -q '^MISS res_data\[62\] does not move' $(PINS_BAD_LOG)
+	grep -q '^MISS res_data\[61\] does not move' $(PINS_BAD_LOG)
+	grep -q '^MISS east order differs' $(PINS_BAD_LOG)
+	grep -q '^MISS irq is missing' $(PINS_BAD_LOG)
 
 equivalence: equivalence-run
 
 early: $(PLACED_DEF)
-	signoff run signoff/bcr_engine.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 picture: build/picture/routed.png
 
@@ -50,7 +81,7 @@ build/picture/routed.png: $(FINAL_DEF) scripts/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 1 scripts/picture.tcl
 
 clean:
-	rm -rf build/synth build/orfs build/equivalence build/picture build/scan build/xprop
+	rm -rf build/synth build/orfs build/equivalence build/picture build/scan build/xprop build/pins_bad
 
 # Test suite, model checks, and the simulator recipes of the scan and four-state benches
 include tests/tests.mk
@@ -62,11 +93,11 @@ doc/images/layout.png: build/picture/routed.png
 	mkdir -p $(dir $@)
 	convert $< -resize 900x -colors 64 PNG8:$@
 
-# Sign-off of the base revision: the layout to GDS, the whole sign-off run, then the project's own
+# Sign-off of the revision: the layout to GDS, the whole sign-off run, then the project's own
 # checks on the routed netlist (scan shift through every chain) and on the RTL (no unknown control
 # output after reset)
 .PHONY: signoff
 signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/bcr_engine.toml
+	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(basename $(FINAL_DEF)).v
 	$(MAKE) --no-print-directory xprop-sim

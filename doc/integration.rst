@@ -7,9 +7,9 @@ camera pair, each fed by its own localizer. Ports and registers are described in
 Outline and pins
 ----------------
 
-The block is a rectangle of 1.6:1, long east-west, with the die and core given in ``flow/config.mk``
-(``DIE_AREA``, ``CORE_AREA``). The base revision is the full width. The narrow revision keeps the height
-and 50/56 of the width, and gives the east strip to the neighbouring block.
+The block is a rectangle of 1.6:1, long east-west, with the die and core of each revision given in
+``flow/config.mk``. The base revision is the full width. The narrow revision keeps the height and 50/56
+of the width, and gives the east strip to the neighbouring block.
 
 =========================  ======  =======  =================================================================
 Pins                       Edge    Layer    Placement
@@ -24,6 +24,32 @@ AHB-Lite, ``irq``          south   M5       west part, under the register file
 North and south pins have the same positions and layers in both revisions. East pins keep their order
 and heights and move with the east edge, so the neighbour sees the same order in both. ``flow/pins.tcl``
 places them, and the routed DEF gives the exact coordinates.
+
+Revisions
+---------
+
+Both revisions are laid out from the same synthesized netlist. ``REVISION`` on the make command line
+selects one (``base`` by default), for example ``make REVISION=narrow layout``. The narrow core keeps the
+base's rows and west edge and holds 50/56 of its 4744 sites, rounded down to 4235 (228.69 um). The same
+cells and macros then fill 56% of it once routed.
+
+========  ======================  ==========================  ============  ===================
+Revision  Die (um)                Core (um)                   Sites, rows   Utilization, routed
+========  ======================  ==========================  ============  ===================
+base      0 0 258.336 161.460     1.08 1.08 257.256 160.380   4744, 590     50%
+narrow    0 0 230.850 161.460     1.08 1.08 229.770 160.380   4235, 590     56%
+========  ======================  ==========================  ============  ===================
+
+Pins and macros are placed from 50/56 of the base core's width in both revisions, so the macros and
+the north and south pins have exactly the same positions and layers in both. The east pins are the
+same list in both revisions, in port order from the south: ``res_valid``, ``res_ready``, ``res_first``,
+``res_last``, then ``res_data[63]`` down to ``res_data[0]``. Each keeps its height and layer, starting at
+y = 12.0 um on M4, and lies on the east edge of its die, at x = 258.336 um in the base and 230.850 um in
+the narrow revision. ``make compare-pins`` compares the final DEFs of the two revisions and lists every
+pin that differs.
+
+The hand-off views of each revision are collected in ``build/handoff/base/`` and
+``build/handoff/narrow/``.
 
 Clocks and resets
 -----------------
@@ -46,13 +72,17 @@ registers. In function mode both scan controls must be 0, and ``scan_out`` is th
 Power
 -----
 
-The supply pins are on M9, on the straps of the block's M8 and M9 mesh (pitch 21.6 um, 1.6 um wide).
-Signals use M1 to M7 only, so M8 and M9 above the block are free for the SoC's own power routing.
+The supply pins are on M9, on the straps of the block's M8 and M9 mesh (1.6 um wide, M9 at a pitch of
+21.6 um and M8 at 10.8 um). Signals use M1 to M7 only, so M8 and M9 carry nothing but the two supplies.
+Below the mesh, M7 straps (0.544 um at 10.8 um) join the M6 straps, which join the M5 straps over the
+cells and SRAMs and the M1 and M2 rails. ``flow/pdn.tcl`` builds the grid.
 
 The static IR-drop analysis assumes that the SoC feeds the block from a flip-chip bump array over it, with
 VDD and VSS bumps on a square grid of 43.2 um pitch (twice the strap pitch), each bump landing on an M9
 strap of its own net. The feed points given to the sign-off run (``[power] sources`` in
-``signoff/bcr_engine.toml``) are those bump sites. The limit for the block is 3% of the supply per rail.
+``signoff/bcr_engine.toml`` and ``signoff/bcr_engine_narrow.toml``) are those bump sites. Every site of
+the base lies inside the narrow outline, so both revisions are fed at the same points. The limit for the
+block is 3% of the supply per rail.
 Because the SoC's own grid drops too, its share must be budgeted on top of the block's figure.
 
 The SRAM power in the analysis is an estimate on abstract models: 1.5 mW for each tile bank and 1.0 mW for
@@ -61,6 +91,27 @@ each other macro.
 Hand-off views
 --------------
 
-The Makefile builds the GDS, the final DEF, the netlist and the parasitics of the base revision (see the
-README for the targets). The SRAM timing views are typical-only, so timing that involves the macros is an
-estimate.
+``make REVISION=base handoff`` (or ``narrow``) collects the views of a revision in
+``build/handoff/REVISION/``:
+
+========================  ====================================================================
+File                      Contents
+========================  ====================================================================
+``bcr_engine.gds``        the final layout
+``bcr_engine.lef``        abstract: pins on M4 to M6, supply pins on M9, obstructions per layer
+``bcr_engine_slow.lib``   timing model at the slow corner, with propagated clocks and the routed
+                          parasitics
+``bcr_engine_fast.lib``   the same at the fast corner, written in a session of its own
+``bcr_engine.v``          the final netlist
+``bcr_engine.spef``       the routed parasitics
+``bcr_engine.sdc``        the final constraints of function mode
+``bcr_engine_model.sdc``  the constraints that the models were written from, without the ports'
+                          driving cells, which the model writer would count into every arc
+``east_pins.txt``         the east pins in order, with layer and height, for the neighbour
+========================  ====================================================================
+
+``make check-views`` compares the ports of the LEF, both models and the netlist, and requires the fast
+model's clock-to-output delays, tree delays and minimum periods to lie clearly below the slow model's.
+The models leave out path exceptions that pass through or end inside the block, so they are slightly
+pessimistic for the clock-crossing paths. The SRAM timing views are typical-only, so timing that involves
+the macros is an estimate.

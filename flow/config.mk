@@ -19,10 +19,20 @@ export ADDITIONAL_LIBS = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(r
 # Floorplan: a core of 4744 sites by 590 rows inside a 1.08 um margin, in a die of 1.6:1.
 # The placed cells and taps (10,860 um2) grow by 15% through the clock tree, hold buffers and
 # repair, and with the SRAMs (7,876 um2) they fill half of it once routed.
-export DIE_AREA           = 0 0 258.336 161.460
-export CORE_AREA          = 1.08 1.08 257.256 160.380
-# The narrow revision keeps 50/56 of the width
-export NARROW_SHARE       = 0.892857
+DIE_AREA_base         = 0 0 258.336 161.460
+export CORE_AREA_base = 1.08 1.08 257.256 160.380
+
+# The narrow revision keeps the height and 50/56 of the sites, rounded down to 4235 (228.69 um),
+# so the same cells fill 56% of it. Pins and macros are placed from 50/56 of the base core's width
+# in both revisions, which keeps them at the same places.
+DIE_AREA_narrow  = 0 0 230.850 161.460
+CORE_AREA_narrow = 1.08 1.08 229.770 160.380
+export NARROW_SHARE = 0.892857
+
+REVISION ?= base
+export DIE_AREA  = $(DIE_AREA_$(REVISION))
+export CORE_AREA = $(CORE_AREA_$(REVISION))
+
 export FOOTPRINT_TCL      = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 
@@ -46,6 +56,10 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+
+# The narrow revision stitches its scan chains in the order that the base revision wrote
+SCAN_ORDER_IN_narrow = $(WORK_HOME)/results/asap7/bcr_engine/base/scan_order.txt
+export SCAN_ORDER_IN = $(SCAN_ORDER_IN_$(REVISION))
 
 # Timing at both corners, the SRAMs' single view in each
 export CORNERS        = slow fast

@@ -6,8 +6,13 @@ set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
-set narrow_x [expr {$core_x0 + $core_width * $::env(NARROW_SHARE)}]
+
+# Macros are placed from 50/56 of the base core in both revisions. That line lies 39 nm east of the
+# narrow core, whose width is rounded down to whole sites. The vote table still ends 14 nm inside
+# the narrow core, because its x is rounded down to the site grid.
+lassign $::env(CORE_AREA_base) base_x0 - base_x1
+set base_width [expr {(round($base_x1 * $dbu) - round($base_x0 * $dbu)) / double($dbu)}]
+set narrow_x [expr {$core_x0 + $base_width * $::env(NARROW_SHARE)}]
 
 # Macro pins on M4 land on tracks and the macros on row edges when y is a multiple of 2.16 um
 # (0.27 um rows, 0.048 um M4 pitch); x is kept on the 0.054 um site grid.

@@ -9,11 +9,13 @@ set die_y0 [expr {[$die yMin] / double($dbu)}]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 
-# North and south pins lie within the narrow outline, 10 um clear of the east strip, and are
-# placed as shares of the narrow width, so both revisions have them at the same places
-set narrow_width [expr {$core_width * $::env(NARROW_SHARE)}]
+# North and south pins lie within the narrow outline, 10 um clear of the east strip. They are
+# placed as shares of the narrow width, taken from the base core in both revisions, so they have
+# the same places in both.
+lassign $::env(CORE_AREA_base) base_x0 - base_x1
+set base_width [expr {(round($base_x1 * $dbu) - round($base_x0 * $dbu)) / double($dbu)}]
+set narrow_width [expr {$base_width * $::env(NARROW_SHARE)}]
 set last_x [expr {$core_x0 + $narrow_width - 11.0}]
 
 proc bus {name high} {

@@ -116,6 +116,34 @@ for {set i 0} {$i < $clk_chains} {incr i} {
 }
 lappend chains [serpentine [dict get $domains hclk]]
 
+# The narrow revision takes the base revision's chains, so that both revisions are one netlist up to
+# buffers and sizes, and share their test patterns. Each line of the order file is one chain.
+if {[info exists ::env(SCAN_ORDER_IN)] && $::env(SCAN_ORDER_IN) ne ""} {
+    set order_file [open $::env(SCAN_ORDER_IN)]
+    set lines [lsearch -all -inline -not [split [read $order_file] \n] {}]
+    close $order_file
+    if {[llength $lines] != [llength $chains]} {
+        error "Scan: $::env(SCAN_ORDER_IN) holds [llength $lines] chains, not [llength $chains]"
+    }
+    set chains {}
+    set named 0
+    foreach line $lines {
+        set chain {}
+        foreach name $line {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+                error "Scan: $name of the order file is not a scan flop of this design"
+            }
+            lappend chain $inst
+        }
+        incr named [llength $chain]
+        lappend chains $chain
+    }
+    if {$named != $total + [llength [dict get $domains hclk]]} {
+        error "Scan: the order file names $named flops, the design has [expr {$total + [llength [dict get $domains hclk]]}]"
+    }
+}
+
 # No chain ends on a synchronizer's first stage: move the last other flop to the tail
 proc settle_tail {chain first_stages} {
     for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
@@ -132,9 +160,11 @@ set scan_enable [[[lindex [dict get $domains clk] 0] findITerm SE] getNet]
 set scan_mode [$block findNet scan_mode]
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
 
+set order_lines {}
 set index 0
 foreach chain $chains {
     set chain [settle_tail $chain $first_stages]
+    lappend order_lines [lmap inst $chain { $inst getName }]
     set port [$block findBTerm "scan_in\[$index\]"]
     set net [$port getNet]
     if {$net eq "NULL"} {
@@ -208,6 +238,10 @@ foreach inst $gates {
     incr regated
 }
 puts "Scan: $regated clock gates now take scan_en"
+
+set order_file [open $::env(RESULTS_DIR)/scan_order.txt w]
+foreach line $order_lines { puts $order_file $line }
+close $order_file
 
 # New gates onto the supplies
 global_connect

@@ -7,16 +7,32 @@ proc note {text} { puts "     $text" }
 proc check_all {} {
     set platform $::env(FLOW_HOME)/platforms/asap7
 
-    # Flow settings, from the file that FLOORPLAN_CONFIG names; the design from FLOORPLAN_DEF
+    # Flow settings, from the file that FLOORPLAN_CONFIG names; the design from FLOORPLAN_DEF.
+    # References such as $(CORE_AREA_$(REVISION)) are expanded, with the revision from FLOORPLAN_REVISION.
     set settings {}
     set config [open $::env(FLOORPLAN_CONFIG)]
     foreach line [split [read $config] \n] {
-        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+        if {[regexp {^\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
     }
     close $config
+    if {[info exists ::env(FLOORPLAN_REVISION)]} { dict set settings REVISION $::env(FLOORPLAN_REVISION) }
+    if {![dict exists $settings REVISION]} { dict set settings REVISION base }
+    foreach name {CORE_AREA DIE_AREA CORE_AREA_base DIE_AREA_base NARROW_SHARE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+        if {![dict exists $settings $name]} continue
+        set value [dict get $settings $name]
+        while {[regexp -indices {\$\((\w+)\)} $value whole inner]} {
+            set reference [string range $value {*}$inner]
+            if {![dict exists $settings $reference]} { error "the flow settings lack $reference, named in $name" }
+            set value [string replace $value {*}$whole [dict get $settings $reference]]
+        }
+        dict set settings $name $value
+    }
     foreach name {CORE_AREA NARROW_SHARE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
         if {![dict exists $settings $name]} { error "the flow settings lack $name" }
     }
+    set revision [dict get $settings REVISION]
+    if {$revision ni {base narrow}} { error "unknown revision $revision" }
 
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_{L,SL}_1x_220121a.lef] \
@@ -33,18 +49,46 @@ proc check_all {} {
     set core [$block getCoreArea]
     set die_width [expr {[$die dx] / double($dbu)}]
     set die_height [expr {[$die dy] / double($dbu)}]
-    set core_x0 [expr {[$core xMin] / double($dbu)}]
     set core_width [expr {[$core dx] / double($dbu)}]
     set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
     set ratio [expr {$die_width / $die_height}]
-    note [format "die %.3f x %.3f um, ratio %.3f; core %.3f x %.3f um" $die_width $die_height $ratio $core_width [expr {[$core dy] / double($dbu)}]]
-    if {abs($ratio - 1.6) > 0.016} { miss "die ratio [format %.3f $ratio], not 1.6:1 long east-west" }
+    note [format "%s revision: die %.3f x %.3f um, ratio %.3f; core %.3f x %.3f um" $revision $die_width $die_height $ratio $core_width [expr {[$core dy] / double($dbu)}]]
     set expected_core [lmap value [dict get $settings CORE_AREA] { expr {round($value * $dbu)} }]
     if {$expected_core ne [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]} {
         miss "core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] differs from CORE_AREA"
     }
-    set narrow_x [expr {$core_x0 + $core_width * [dict get $settings NARROW_SHARE]}]
+    if {[dict exists $settings DIE_AREA]} {
+        set expected_die [lmap value [dict get $settings DIE_AREA] { expr {round($value * $dbu)} }]
+        if {$expected_die ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+            miss "die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] differs from DIE_AREA"
+        }
+    }
+
+    # The narrow core keeps the base core's rows and 50/56 of its sites, rounded down
     if {abs([dict get $settings NARROW_SHARE] - 50.0 / 56) > 1e-5} { miss "NARROW_SHARE is not 50/56" }
+    set base_core [dict get $settings CORE_AREA]
+    if {[dict exists $settings CORE_AREA_base]} { set base_core [dict get $settings CORE_AREA_base] }
+    lassign [lmap value $base_core { expr {round($value * $dbu)} }] base_x0 base_y0 base_x1 base_y1
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set base_sites [expr {($base_x1 - $base_x0) / $site}]
+    set narrow_sites [expr {int(floor($base_sites * [dict get $settings NARROW_SHARE] + 1e-6))}]
+    set narrow_x [expr {($base_x0 + $narrow_sites * $site) / double($dbu)}]
+    note [format "narrow core edge at x %.3f um: %d of %d sites" $narrow_x $narrow_sites $base_sites]
+    if {$revision eq "base"} {
+        if {abs($ratio - 1.6) > 0.016} { miss "die ratio [format %.3f $ratio], not 1.6:1 long east-west" }
+    } else {
+        if {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ne [list $base_x0 $base_y0 [expr {round($narrow_x * $dbu)}] $base_y1]} {
+            miss "narrow core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] is not the base core cut at the narrow edge"
+        }
+        if {![dict exists $settings DIE_AREA_base]} {
+            miss "the flow settings give no base outline to compare the narrow die with"
+        } else {
+            lassign [dict get $settings DIE_AREA_base] - base_die_y0 - base_die_y1
+            if {[$die dy] != round(($base_die_y1 - $base_die_y0) * $dbu)} {
+                miss "narrow die height [format %.3f $die_height] um differs from the base die"
+            }
+        }
+    }
 
     # Utilization
     set cell_area 0.0
@@ -62,8 +106,14 @@ proc check_all {} {
     }
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     note [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
-    if {$utilization > 50.0 || $utilization < 40.0} {
-        miss [format "utilization %.1f%% at placement, outside 40 to 50%% (50%% once routed)" $utilization]
+    # Half the base core once routed, so 56% of the narrow one; placement leaves up to a fifth for growth
+    set routed_target 50.0
+    if {$revision eq "narrow"} {
+        set routed_target [expr {50.0 * ($base_x1 - $base_x0) / double($narrow_sites * $site)}]
+    }
+    if {$utilization > $routed_target || $utilization < 0.8 * $routed_target} {
+        miss [format "utilization %.1f%% at placement, outside %.1f to %.1f%% (%.1f%% once routed)" \
+                  $utilization [expr {0.8 * $routed_target}] $routed_target $routed_target]
     }
 
     # Macros: count, orientation, pins facing their channels, narrow outline, keep-outs

@@ -16,6 +16,7 @@ test:
 	    floorplan      "$(MAKE) --no-print-directory check-floorplan" \
 	    floorplan-bad  "$(MAKE) --no-print-directory check-floorplan-bad" \
 	    layout-bad     "$(MAKE) --no-print-directory check-layout-bad" \
+	    pins-bad       "$(MAKE) --no-print-directory compare-pins-bad" \
 	    equivalence    "$(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) equivalence" \
 	    early          "$(MAKE) --no-print-directory early" \
 	    scan-shift     "$(MAKE) --no-print-directory scan-sim" \
