@@ -18,12 +18,18 @@ $(SYNTH_DIR)/files.txt: FORCE | $(SYNTH_DIR)
 .PHONY: FORCE
 FORCE:
 
+# The narrow revision takes the netlist as it stands, and never synthesizes on its own
+ifeq ($(REVISION),narrow)
+$(SYNTH_NETLIST):
+	@echo "The narrow revision starts from the netlist of 'make synth', and $@ is missing"; exit 1
+else
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_DIR)/files.txt $(RTL_FILES) constraints/bcr_engine_func.sdc
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR)/files.txt \
 	    constraints/bcr_engine_func.sdc $@ $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages $(FLOW_THREADS) \
 	    2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+endif
 
 $(SYNTH_DIR):
 	mkdir -p $@
@@ -31,10 +37,12 @@ $(SYNTH_DIR):
 # Layout. The stock flow starts from the netlist above, so its own synthesis step is skipped by
 # handing it the two results of that step. The platform overwrites DONT_USE_CELLS, so it is given
 # on the command line: the platform's bars, the clock gates, and the flops without a scan twin.
+# Each revision is a flow variant of its own, with its results in a folder of its name.
 ORFS_WORK    = build/orfs
-ORFS_RESULTS = $(ORFS_WORK)/results/asap7/bcr_engine/base
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/bcr_engine/$(REVISION)
 ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
                WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+               REVISION=$(REVISION) FLOW_VARIANT=$(REVISION) \
                DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*" \
                -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 PLACED_DEF   = $(ORFS_RESULTS)/3_3_place_gp.def
@@ -50,6 +58,14 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: constraints/bcr_engine_func.sdc
 	mkdir -p $(ORFS_RESULTS)
 	cp $< $@
 
+# The narrow revision's scan chains follow the base revision's order
+ifeq ($(REVISION),narrow)
+BASE_SCAN_ORDER = $(ORFS_WORK)/results/asap7/bcr_engine/base/scan_order.txt
+$(PLACED_DEF): $(BASE_SCAN_ORDER)
+$(BASE_SCAN_ORDER):
+	@echo "The narrow revision stitches its scan chains in the base's order: run 'make place' first"; exit 1
+endif
+
 $(PLACED_DEF): $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc $(FLOW_SCRIPTS)
 	rm -f $(ORFS_RESULTS)/1_synth.odb
 	$(ORFS_MAKE) $(ORFS_RESULTS)/3_3_place_gp.odb
@@ -62,7 +78,7 @@ GRT_ODB     = $(ORFS_RESULTS)/5_1_grt.odb
 ROUTED_ODB  = $(ORFS_RESULTS)/5_route.odb
 FINAL_DEF   = $(ORFS_RESULTS)/6_final.def
 FINAL_GDS   = $(ORFS_RESULTS)/6_final.gds
-FINAL_LOG   = $(ORFS_WORK)/logs/asap7/bcr_engine/base/6_report.log
+FINAL_LOG   = $(ORFS_WORK)/logs/asap7/bcr_engine/$(REVISION)/6_report.log
 
 $(RESIZED_ODB): $(PLACED_DEF) flow/scan_buffers.tcl
 	rm -f $(ORFS_RESULTS)/3_4_place_resized.odb
