@@ -38,6 +38,14 @@ The tile banks hold exactly one tile, so loading and scanning alternate. The til
 tile as soon as the lanes of the last batch no longer read the banks. Decoding and voting of the last
 batches overlap the next tile's load.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d963505``, the change that builds the core reset's scan bypass from kit
+cells. Both revisions are laid out from the netlist that synthesis makes of it. From here on an RTL
+change needs a reason from a report, a review or a failing test, given in its commit and in the run
+record that follows it.
+
 Units
 -----
 

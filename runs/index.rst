@@ -4,8 +4,7 @@ Runs
 One row per run that decided something. Slack figures are at the slow corner in function mode, hold at
 the corner named. A run record (``runs/*.rst``) gives the cause, the fix and the report lines behind each
 row. ``runs/signoff.csv`` holds the main figures that the sign-off command's record check compares
-against; ``signoff run signoff/bcr_engine.toml --only placement,slack,power --record`` wrote it on the
-layout of run 03.
+against; the whole sign-off run of run 05 (``--record``) wrote the base revision's rows.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +54,12 @@ layout of run 03.
      - 0
      - 176 markers (grid)
      - 12,336
+   * - :doc:`05 reset and grid <2026-12-20-05-reset-grid>`
+     - ``d278dc8``
+     - whole sign-off run; only a stale pending row failed
+     - +31.2
+     - 0
+     - +5.3 (fast corner)
+     - 0
+     - 0
+     - 12,219

@@ -1,8 +1,18 @@
 name,figure,value
-bcr_engine,cell_area_um2,12336
+bcr_engine,bench_lines_per_lane,5
+bcr_engine,bench_scan_cycles,1973
+bcr_engine,cell_area_um2,12219
 bcr_engine,core_area_um2,40808.8
+bcr_engine,cycles_per_lane_line,394.6
 bcr_engine,die_area_um2,41710.9
-bcr_engine,hold_slack_ns,0.005935
+bcr_engine,excepted_endpoints,2430
+bcr_engine,exceptions,18
+bcr_engine,hold_slack_ns,0.005301
+bcr_engine,max_delays_ns,1
+bcr_engine,multicycles,3
 bcr_engine,period_ns,1
-bcr_engine,power_mw,56.5637
-bcr_engine,setup_slack_ns,0.036813
+bcr_engine,power_mw,56.2716
+bcr_engine,setup_slack_ns,0.031164
+bcr_engine,synth_cells,56706
+bcr_engine,timed_endpoints,72554
+bcr_engine,wire_length_um,391425

@@ -28,7 +28,10 @@ Clocks and modes
 
 The two clocks are asynchronous. In function mode ``scan_en`` and ``scan_mode`` are 0. In shift mode both
 are 1, every clock gate is open through its test enable (``scan_en``), and ``rst_n`` drives the core
-reset directly, bypassing its synchronizer.
+reset directly, bypassing its synchronizer. The bypass (``bcr_reset_bypass``) is an inverter and an AO22
+of the kit, kept as they are by synthesis, so that ``scan_mode`` = 0 blocks the port inside one cell. A
+multiplexer left to synthesis came out with a consensus term, and ``rst_n`` then reached the core
+registers in function mode by a path that the crossing check can't rule out.
 
 Each lane, each of the eight decoders and the vote unit runs on its own gated clock from
 ``bcr_clock_gate``. The lanes open their gate during ``rst`` themselves. The decoders' and the vote unit's
