@@ -93,11 +93,24 @@ doc/images/layout.png: build/picture/routed.png
 	mkdir -p $(dir $@)
 	convert $< -resize 900x -colors 64 PNG8:$@
 
-# Sign-off of the revision: the layout to GDS, the whole sign-off run, then the project's own
-# checks on the routed netlist (scan shift through every chain) and on the RTL (no unknown control
-# output after reset)
+# Sign-off of both revisions: each layout to GDS from the one netlist, the whole sign-off run of
+# each, and the project's own checks: scan shift through every chain of each final netlist, no unknown
+# control output after reset, utilization, SLVT share and clocks of each layout, the pin comparison,
+# and the hand-off views with their check. Every step runs, and the last line counts the failures.
 .PHONY: signoff
-signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory scan-sim NETLIST=$(basename $(FINAL_DEF)).v
-	$(MAKE) --no-print-directory xprop-sim
+signoff:
+	scripts/run_tests.sh \
+	    base-layout      "$(MAKE) --no-print-directory REVISION=base layout" \
+	    narrow-layout    "$(MAKE) --no-print-directory REVISION=narrow layout" \
+	    base-signoff     "signoff run $(SIGNOFF_CONFIG_base)" \
+	    base-scan-shift  "$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan/base \
+	                          NETLIST=$(ORFS_WORK)/results/asap7/bcr_engine/base/6_final.v" \
+	    narrow-scan-shift "$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan/narrow \
+	                          NETLIST=$(ORFS_WORK)/results/asap7/bcr_engine/narrow/6_final.v" \
+	    reset-x          "$(MAKE) --no-print-directory xprop-sim" \
+	    base-checks      "$(MAKE) --no-print-directory REVISION=base check-layout" \
+	    narrow-checks    "$(MAKE) --no-print-directory REVISION=narrow check-layout" \
+	    pins             "$(MAKE) --no-print-directory compare-pins" \
+	    base-handoff     "$(MAKE) --no-print-directory REVISION=base handoff check-views" \
+	    narrow-handoff   "$(MAKE) --no-print-directory REVISION=narrow handoff check-views" \
+	    narrow-signoff   "signoff run $(SIGNOFF_CONFIG_narrow)"
