@@ -3,7 +3,7 @@
 GATESYN      ?= gatesyn
 LAYPNR       ?= /usr/local/bin/laypnr
 EQCHECK      ?= eqcheck
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Synthesis

@@ -10,7 +10,7 @@ POPPY_SIM    = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREA
 
 # Scan shift. NETLIST is any stitched netlist of the flow, the placed one by default.
 NETLIST        ?= $(or $(PLACED_NETLIST),build/orfs/results/asap7/bcr_engine/base/3_3_place_gp.v)
-SCAN_DIR        = build/scan
+SCAN_DIR       ?= build/scan
 SCAN_SEED      ?= 1
 ASAP7_VERILOG   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS     = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 \
