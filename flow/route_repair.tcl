@@ -8,6 +8,15 @@ read_sdc $::env(SHIFT_SDC_FILE)
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 read_sdc $::env(FUNC_SDC_FILE)
+
+# SRAM inputs lose up to 14 ps of hold between global routing and the routed extraction, because
+# their last wires run along the macro edge. They are repaired here against 15 ps more hold
+# uncertainty at the SRAM clock pins (23 ps against the constraints' 8), which is taken off again
+# before the constraints are written.
+set sram_clock_pins [get_pins *u_ram/clk]
+set_clock_uncertainty -hold 23 $sram_clock_pins
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 repair_design_helper
 detailed_placement
 global_route -end_incremental
