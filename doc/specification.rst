@@ -53,3 +53,4 @@ Units
 .. include:: spec/memory.rst
 .. include:: spec/edges.rst
 .. include:: spec/decode.rst
+.. include:: spec/physical.rst
