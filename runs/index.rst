@@ -63,3 +63,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - 0
      - 0
      - 12,219
+   * - :doc:`06 narrow <2026-12-20-06-narrow>`
+     - ``b623c2c``
+     - narrow revision, whole sign-off run; frozen logic failed (rebuilt cones)
+     - +19.8
+     - 0
+     - +8.2 (fast corner)
+     - 0
+     - 0
+     - 12,212
