@@ -70,13 +70,13 @@ equivalence: equivalence-run
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-picture: build/picture/routed.png
+picture: build/picture/$(REVISION)/routed.png
 
-build/picture/placed.png: $(PLACED_DEF)
+build/picture/$(REVISION)/placed.png: $(PLACED_DEF)
 	mkdir -p $(dir $@)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 1 scripts/picture.tcl
 
-build/picture/routed.png: $(FINAL_DEF) scripts/picture.tcl
+build/picture/$(REVISION)/routed.png: $(FINAL_DEF) scripts/picture.tcl
 	mkdir -p $(dir $@)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 1 scripts/picture.tcl
 
@@ -88,10 +88,15 @@ include tests/tests.mk
 include tools/sim.mk
 include scripts/checks.mk
 
-# The README's layout picture, a reduced copy of the routed picture
-doc/images/layout.png: build/picture/routed.png
+# The README's layout pictures, reduced copies of the routed pictures of each revision (the narrow one
+# with REVISION=narrow)
+doc/images/layout.png: build/picture/base/routed.png
 	mkdir -p $(dir $@)
 	convert $< -resize 900x -colors 64 PNG8:$@
+
+doc/images/layout_narrow.png: build/picture/narrow/routed.png
+	mkdir -p $(dir $@)
+	convert $< -resize 800x -colors 64 PNG8:$@
 
 # Sign-off of both revisions: each layout to GDS from the one netlist, the whole sign-off run of
 # each, and the project's own checks: scan shift through every chain of each final netlist, no unknown
