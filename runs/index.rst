@@ -72,3 +72,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - 0
      - 0
      - 12,212
+   * - :doc:`07 make signoff <2026-12-20-07-make-signoff>`
+     - ``5e2a990``
+     - both revisions from a clean checkout; SIGNOFF PASS for each, every own check passed
+     - +30.0 (base), +9.2 (narrow)
+     - 0
+     - +11.6 (base), +10.5 (narrow), fast corner
+     - 0
+     - 0
+     - 12,307 (base), 12,225 (narrow)

@@ -10,33 +10,33 @@ outline and a narrow one whose east strip goes to the neighbouring block.
 
 ![Routed base revision](doc/images/layout.png)
 
-**Status.** Both revisions are routed to GDS from one netlist and pass every check of the sign-off
-command. The RTL is frozen at commit `d963505`. The record of `make signoff` from a clean checkout is in
-`runs/`, and the figures below come from the runs that each row names. `signoff/pending` is empty.
+**Status.** Both revisions are signed off. `make signoff` from a clean checkout of commit `5e2a990`
+(run 07, `runs/2026-12-20-07-make-signoff.rst`) gave SIGNOFF PASS for the base and for the narrow
+revision, and every own check passed (12 of 12 steps). The RTL is frozen at commit `d963505`.
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Base figures are from run 05 (`runs/2026-12-20-05-reset-grid.rst`), narrow figures from run 06 and the
-narrow layout that followed it (`runs/2026-12-20-06-narrow.rst`). Slack is the sign-off command's, with
-its own extraction and 5% OCV.
+All figures are from run 07. Slack is the sign-off command's, with its own extraction and 5% OCV, in
+both modes at the slow and fast corners; the worst mode is given.
 
 | Target (specification) | Base | Narrow |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup uncertainty | setup slack +31.2 ps (SS), +161 ps (FF) | +9.2 ps (SS) |
-| Hold, 8 ps uncertainty | +29.5 ps (SS), +5.3 ps (FF) | +10.5 ps (worst corner) |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup uncertainty | setup slack +30.0 ps (SS), +162.2 ps (FF) | +9.2 ps (SS), +157.3 ps (FF) |
+| Hold, 8 ps uncertainty | +29.3 ps (SS), +11.6 ps (FF) | +17.1 ps (SS), +10.5 ps (FF) |
 | AHB-Lite clock 400 MHz, scan shift 100 MHz | met in both modes | met in both modes |
-| Port budgets: tile link 650 ps, result stream 450 ps, AHB, scan, clock and reset 1.0 ns | met; port registers within 12.1 ps of their mean arrival | met |
-| Outline 1.6:1, long east-west | 258.336 x 161.460 um | 230.850 x 161.460 um (east strip given away) |
-| Utilization: base 50%, narrow 56% | 49.71% | 55.61% (run 06) |
+| Port budgets: tile link 650 ps, result stream 450 ps, AHB, scan, clock and reset 1.0 ns | met; port registers within 12.4 ps of their mean arrival (limit 50 ps) | met |
+| Outline 1.6:1, long east-west | 258.336 x 161.460 um | 230.850 x 161.460 um, east strip given away |
+| Utilization: base 50%, narrow 56% | 49.93% | 55.65% |
 | Signals on M1 to M7, M8 and M9 power | met (sign-off `routing`) | met |
-| Static IR drop 3% per rail | VDD 2.56%, VSS 1.88% at 56.3 mW | VDD 2.60%, VSS 1.89% (run 06) |
-| SLVT at most 35% of cells | 1.71% | 1.61% |
+| Static IR drop 3% per rail | VDD 2.57%, VSS 1.88% at 56.3 mW | VDD 2.60%, VSS 1.89% at 56.5 mW |
+| SLVT at most 35% of cells | 1.69% | 1.64% |
 | North and south pins identical, east order kept | | `make compare-pins`: identical, order kept |
-| One netlist for both revisions | | sign-off `frozen`: ports, logic and pin order as in the base |
+| One netlist for both revisions | | sign-off `frozen`: no change of ports, logic or pin order against the base |
 | At most 600 cycles per line a lane carries, at the worst orientation | 395 (1,973 cycles over 5 lines per lane, angle 832, pitch 48) | same netlist |
 | About 50,000 cells | 56,706 at synthesis (three lanes) | same netlist |
 | Bench, coverage 90%, mutants | 15 of 15 runs, 94.3% lines, 91.4% branches, 26 of 30 and 16 of 20 mutants killed | same |
-| Clock insertion and skew (own check) | `clk` 283.7 ps mean, 25.4 ps skew; `hclk` 127.2 ps, 3.2 ps | `clk` 292.1 ps, 36.6 ps; `hclk` 120.4 ps, 4.0 ps (run 06) |
+| Clock insertion and skew (own check, SS) | `clk` 283.8 ps mean, 25.7 ps skew; `hclk` 127.2 ps, 3.2 ps | `clk` 292.7 ps, 35.3 ps; `hclk` 120.3 ps, 3.9 ps |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
