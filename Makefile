@@ -81,7 +81,8 @@ build/picture/$(REVISION)/routed.png: $(FINAL_DEF) scripts/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 1 scripts/picture.tcl
 
 clean:
-	rm -rf build/synth build/orfs build/equivalence build/picture build/scan build/xprop build/pins_bad
+	rm -rf build/synth build/orfs build/equivalence build/picture build/scan build/xprop build/pins_bad build/checks \
+	    build/handoff build/tests
 
 # Test suite, model checks, and the simulator recipes of the scan and four-state benches
 include tests/tests.mk
