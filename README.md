@@ -44,7 +44,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 | Item | State |
 |---|---|
-| Surviving mutants | 4 of 30 survive (a lane fetch clock-gate enable term, a lost reset of a resampler's valid, a CDC settle bit, a clock gate's test enable); the bars are met |
+| Surviving mutants | 4 of 30 survive (a lane fetch clock-gate enable term, a lost reset of a resampler's valid, a CDC settle bit, a clock gate's test enable), and 4 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`, a bank arbiter age bit); the bars (85% and 70%) are met, but no better test has been written for them yet |
 | DRC coverage | the sign-off deck runs on a random sample of windows (89 of 442 in the base) |
 | Narrow scan wiring | the narrow revision keeps the base's chain order and carries 20% more signal wire than the base; the scan share of it was not measured |
 | SRAM views | typical-only abstract models, so SRAM timing and power are estimates |
