@@ -92,26 +92,57 @@ Hand-off views
 --------------
 
 ``make REVISION=base handoff`` (or ``narrow``) collects the views of a revision in
-``build/handoff/REVISION/``:
+``build/handoff/REVISION/``, and ``make check-views`` checks them. Every file is named for the revision and
+the release, which the make variable ``RELEASE`` sets (1.0 by default), so the base views of release 1.0
+are ``bcr_engine_base_1.0.*``. Each view carries the same words, ``bcr_engine base release 1.0``, in its
+header as well: in the first comment line of the LEF, the SDCs and the east pin list, in a ``//`` line on
+top of the netlist and the SPEF, in the ``comment`` attribute of each Liberty library, and as the GDS
+library name. The cell is ``bcr_engine`` in every view, whatever the revision.
 
-========================  ====================================================================
-File                      Contents
-========================  ====================================================================
-``bcr_engine.gds``        the final layout
-``bcr_engine.lef``        abstract: pins on M4 to M6, supply pins on M9, obstructions per layer
-``bcr_engine_slow.lib``   timing model at the slow corner, with propagated clocks and the routed
-                          parasitics
-``bcr_engine_fast.lib``   the same at the fast corner, written in a session of its own
-``bcr_engine.v``          the final netlist
-``bcr_engine.spef``       the routed parasitics
-``bcr_engine.sdc``        the final constraints of function mode
-``bcr_engine_model.sdc``  the constraints that the models were written from, without the ports'
-                          driving cells, which the model writer would count into every arc
-``east_pins.txt``         the east pins in order, with layer and height, for the neighbour
-========================  ====================================================================
+In the table, ``NAME`` stands for ``bcr_engine_REVISION_RELEASE``. Each file is its own make target (for
+example ``make build/handoff/base/bcr_engine_base_1.0.lef``), built by the script named in the table, all
+of which are in ``flow/``.
 
-``make check-views`` compares the ports of the LEF, both models and the netlist, and requires the fast
-model's clock-to-output delays, tree delays and minimum periods to lie clearly below the slow model's.
-The models leave out path exceptions that pass through or end inside the block, so they are slightly
-pessimistic for the clock-crossing paths. The SRAM timing views are typical-only, so timing that involves
-the macros is an estimate.
+============  ==========================  ==========================  =====================================================
+View          File                        Built by                    Contents
+============  ==========================  ==========================  =====================================================
+Layout        ``NAME.gds``                ``handoff_gds.tcl``         the final layout, with the tag as its library name
+Abstract      ``NAME.lef``                ``handoff_abstract.tcl``    pins on M4 to M6, supply pins on M9, obstructions per
+                                                                      layer
+Netlist       ``NAME.v``                  copy                        the final netlist
+Parasitics    ``NAME.spef``               copy                        the routed parasitics
+Constraints   ``NAME_func.sdc``           ``handoff_sdc.tcl``         function mode: clocks, port budgets, ``scan_en`` and
+                                                                      ``scan_mode`` at 0
+Constraints   ``NAME_shift.sdc``          ``handoff_sdc.tcl``         scan shift: both clocks at 100 MHz, the tester's port
+                                                                      budgets, ``scan_en`` and ``scan_mode`` at 1
+Model input   ``NAME_func_model.sdc``,    the mode's SDC              the mode's constraints without the ports' driving
+              ``NAME_shift_model.sdc``                                cells, which the model writer would count into every
+                                                                      arc
+Timing model  ``NAME_func_slow.lib``,     ``handoff_timing.tcl``      function mode at the slow and the fast corner, with
+              ``NAME_func_fast.lib``                                  propagated clocks and the routed parasitics
+Timing model  ``NAME_shift_slow.lib``,    ``handoff_timing.tcl``      the same in scan shift, with arcs on ``scan_in`` and
+              ``NAME_shift_fast.lib``                                 ``scan_out``
+East pins     ``NAME_east_pins.txt``      ``handoff_pins.tcl``        the east pins in order, with layer and height, for the
+                                                                      neighbour
+============  ==========================  ==========================  =====================================================
+
+The SDCs are written from the routed layout with both corners loaded, so each port budget refers to the
+clock pin of a register near the mean arrival of its clock, as the constraints in ``constraints/`` ask.
+The SoC reads them as they are and needs no helper script. Each timing model is written in a session of
+its own with only its corner's libraries loaded, because with both corners loaded the fast model would
+get the slow corner's clock-to-output delays and hide hold misses at the top.
+
+In function mode ``scan_out`` is held at 0, so it has no arcs in the function models. The shift models
+have the same arcs plus the clock-to-output arcs of ``scan_out``. They keep the setup and hold arcs of the
+functional inputs too, because the scan flops' checks at their data pins do not depend on ``scan_en`` in
+the cells' Liberty, so the shift models are pessimistic there. The models leave out path exceptions that pass through or end inside the block, such as the
+bounds on the crossings between ``clk`` and ``hclk``, so they are slightly pessimistic for those paths.
+The SRAM timing views are typical-only, so timing that involves the macros is an estimate.
+
+``make check-views`` requires every view to be present and non-empty, named and tagged for the revision and
+release, and the GDS and SPEF to name ``bcr_engine``. It also requires both SDCs to define exactly ``clk``
+and ``hclk`` with their mode's case settings, and each model SDC to equal its mode's SDC without the driving
+cells. The ports of the LEF, the netlist and the four models must match, every timed input and output must
+have arcs, and the fast model's clock-to-output delays, tree delays and minimum periods must lie below 0.9
+of the slow model's. The folder holds one release only. A file named for another revision or release
+fails the check, so clear the folder when ``RELEASE`` changes.

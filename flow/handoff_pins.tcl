@@ -1,6 +1,6 @@
-# East pin order for the neighbor, from the final DEF (tclsh SCRIPT DEF OUTPUT)
+# East pin order for the neighbor, from the final DEF (tclsh SCRIPT DEF OUTPUT TAG)
 
-lassign $argv def_file output_file
+lassign $argv def_file output_file tag
 set def [open $def_file]
 
 # Units, outline and the pin section; the nets that follow are not read
@@ -57,6 +57,7 @@ dict for {name pin} $pins {
 if {![llength $east]} { error "no pin on the east edge of $def_file" }
 
 set output [open $output_file w]
+puts $output "# $tag"
 puts $output [format "# bcr_engine east edge at x = %.3f um: pins from south to north, y in um at the pin's center" \
                   [expr {$die_x1 / double($dbu)}]]
 puts $output "# pin layer y"

@@ -26,4 +26,4 @@ report_clock_latency -digits 1
 report_checks -path_delay max -group_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
 
-write_timing_model -library_name bcr_engine_$::env(HANDOFF_CORNER) $::env(HANDOFF_MODEL)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY_NAME) $::env(HANDOFF_MODEL)

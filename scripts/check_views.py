@@ -2,8 +2,10 @@
 """Hand-off views of a revision checked against each other."""
 
 import argparse
+import mmap
 import os
 import re
+import struct
 import sys
 import traceback
 
@@ -357,13 +359,16 @@ def command_ports(command, ports, option=None):
 
 
 def read_constraints(path, ports):
-    clocks, constant, no_setup, no_hold = set(), set(), set(), set()
+    clocks, names, constant, no_setup, no_hold = set(), set(), {}, set(), set()
     for command in sdc_commands(path):
         words = command.split()
         if words[0] == 'create_clock':
             clocks |= command_ports(command, ports)
+            if '-name' in words[:-1]:
+                names.add(words[words.index('-name') + 1])
         elif words[0] == 'set_case_analysis':
-            constant |= command_ports(command, ports)
+            for port in command_ports(command, ports):
+                constant[port] = words[1]
         elif words[0] == 'set_false_path' and '-to' not in words and '-through' not in words:
             sources = command_ports(command, ports, '-from')
             if '-hold' in words:
@@ -373,7 +378,13 @@ def read_constraints(path, ports):
             else:
                 no_hold |= sources
                 no_setup |= sources
-    return clocks, constant, no_setup, no_hold
+    return clocks, names, constant, no_setup, no_hold
+
+
+def model_constraints(path):
+    """Commands of an SDC without its comments and driving cells, for comparing a model's constraints
+    with its mode's."""
+    return [command for command in sdc_commands(path) if not command.startswith('set_driving_cell')]
 
 
 def read_east_pins(path):
@@ -396,13 +407,85 @@ def read_east_pins(path):
     return order, pins
 
 
+# Tags and names
+
+TAG = re.compile(r'([\w.-]+) ([\w.-]+) release ([\w.-]+)')
+
+# Where each text format keeps the tag: a comment, or the Liberty library's comment attribute
+TAG_LINES = {'.lef': r'\s*#', '.sdc': r'\s*#', '.txt': r'\s*#', '.v': r'\s*//', '.spef': r'\s*//',
+             '.lib': r'\s*comment\s*:'}
+TAG_HEADER_LINES = 20
+
+
+def read_tag(path):
+    """The first tag in the header of a view, such as 'bcr_engine base release 1.0', or None."""
+    if path.endswith('.gds'):
+        return gds_library_name(path)
+    prefix = re.compile(TAG_LINES[os.path.splitext(path)[1]])
+    with open(path, errors='replace') as handle:
+        for number, line in enumerate(handle):
+            if number >= TAG_HEADER_LINES:
+                break
+            match = prefix.match(line)
+            tag = match and TAG.search(line, match.end())
+            if tag:
+                return '{} {} release {}'.format(*tag.groups())
+    return None
+
+
+GDS_LIBNAME = 0x0206
+GDS_STRNAME = 0x0606
+
+
+def gds_records(handle):
+    while True:
+        head = handle.read(4)
+        if len(head) < 4:
+            return
+        length, kind = struct.unpack('>HH', head)
+        if length < 4:
+            raise ViewError(f'{handle.name}: a record of {length} bytes')
+        yield kind, handle.read(length - 4)
+
+
+def gds_library_name(path):
+    with open(path, 'rb') as handle:
+        for count, (kind, body) in enumerate(gds_records(handle)):
+            if kind == GDS_LIBNAME:
+                return body.rstrip(b'\0').decode('ascii', 'replace')
+            if count > 2:
+                break
+    raise ViewError(f'{path}: no LIBNAME record')
+
+
+def gds_has_structure(path, name):
+    """Whether a STRNAME record names the structure; the file is searched for the record's bytes."""
+    text = name.encode('ascii')
+    if len(text) % 2:
+        text += b'\0'
+    record = struct.pack('>HH', len(text) + 4, GDS_STRNAME) + text
+    with open(path, 'rb') as handle, mmap.mmap(handle.fileno(), 0, access=mmap.ACCESS_READ) as data:
+        return data.find(record) >= 0
+
+
+def spef_design(path):
+    with open(path, errors='replace') as handle:
+        for number, line in enumerate(handle):
+            if number >= TAG_HEADER_LINES:
+                break
+            match = re.match(r'\s*\*DESIGN\s+"?([^"\s]*)"?', line)
+            if match:
+                return match.group(1)
+    return None
+
+
 # Checks
 
 def check_ports(misses, lef, libraries, netlist_directions):
     views = {'netlist': {port: direction.lower() for port, direction in netlist_directions.items()},
              'lef': {port: pin['direction'].lower() for port, pin in lef.signal_ports().items()}}
-    for corner, library in libraries.items():
-        views[corner] = {port: library.direction(port).lower() for port in library.ports}
+    for view, library in libraries.items():
+        views[view] = {port: library.direction(port).lower() for port in library.ports}
     every = set().union(*views.values())
     for view, ports in views.items():
         for port in sorted(every - set(ports)):
@@ -422,12 +505,12 @@ def check_lef(misses, lef, libraries, supply_layer):
         elif not any(lef.edge(box) for _, box in pin['shapes']):
             misses.add('lef-pin-edge', 'lef', port, 'no shape on the outline')
     supplies = {name: pin for name, pin in lef.pins.items() if pin['use'] in ('POWER', 'GROUND')}
-    for corner, library in libraries.items():
+    for view, library in libraries.items():
         kinds = {'primary_power': 'POWER', 'primary_ground': 'GROUND'}
         expected = {name: kinds.get(kind, kind) for name, kind in library.power.items()}
         found = {name: pin['use'] for name, pin in supplies.items()}
         if expected != found:
-            misses.add('supply-pins', corner, 'pg_pin', f'{sorted(expected.items())}, the LEF has {sorted(found.items())}')
+            misses.add('supply-pins', view, 'pg_pin', f'{sorted(expected.items())}, the LEF has {sorted(found.items())}')
     if not supplies:
         misses.add('lef-supply', 'lef', 'supply', 'no power or ground pin')
     for name, pin in sorted(supplies.items()):
@@ -444,7 +527,7 @@ def check_lef(misses, lef, libraries, supply_layer):
 
 def check_east_pins(misses, lef, order, pins):
     if order is None:
-        misses.add('east-pins', 'east_pins.txt', 'header', 'states no order (south to north or north to south)')
+        misses.add('east-pins', 'east', 'header', 'states no order (south to north or north to south)')
         return
     expected = []
     for name, pin in lef.signal_ports().items():
@@ -456,53 +539,53 @@ def check_east_pins(misses, lef, order, pins):
     if not expected:
         misses.add('east-pins', 'lef', 'east', 'no pin on the east edge')
     if [pin[0] for pin in pins] != [pin[0] for pin in expected]:
-        misses.add('east-pins', 'east_pins.txt', 'order', f'differs from the LEF ({len(pins)} pins, LEF {len(expected)})')
+        misses.add('east-pins', 'east', 'order', f'differs from the LEF ({len(pins)} pins, LEF {len(expected)})')
         return
     for (name, layer, y), (_, lef_layer, lef_y) in zip(pins, expected):
         if layer != lef_layer or abs(y - lef_y) > 0.0005:
-            misses.add('east-pins', 'east_pins.txt', name, f'{layer} at {y:.3f}, the LEF has {lef_layer} at {lef_y:.3f}')
+            misses.add('east-pins', 'east', name, f'{layer} at {y:.3f}, the LEF has {lef_layer} at {lef_y:.3f}')
 
 
 def check_clocks(misses, libraries, clocks):
     if not clocks:
         misses.add('clock-pin', 'sdc', 'create_clock', 'no clock port')
-    for corner, library in libraries.items():
+    for view, library in libraries.items():
         for port in sorted(library.ports):
             if port in clocks and not library.is_clock(port):
-                misses.add('clock-pin', corner, port, 'a clock of the constraints, not marked as a clock')
+                misses.add('clock-pin', view, port, 'a clock of the constraints, not marked as a clock')
             elif port not in clocks and library.is_clock(port):
-                misses.add('clock-extra', corner, port, 'marked as a clock, but no clock of the constraints')
+                misses.add('clock-extra', view, port, 'marked as a clock, but no clock of the constraints')
 
 
 def check_input_arcs(misses, libraries, loaded, clocks, constant, no_setup, no_hold):
-    for corner, library in libraries.items():
+    for view, library in libraries.items():
         for port in sorted(library.ports):
             if library.direction(port) != 'input' or port in clocks or port in constant or port not in loaded:
                 continue
             types = {key[1] for key in library.timings(port) if key[0] in clocks}
             if port not in no_setup and not types & set(SETUP):
-                misses.add('input-arcs', corner, port, 'no setup arc to a clock')
+                misses.add('input-arcs', view, port, 'no setup arc to a clock')
             if port not in no_hold and not types & set(HOLD):
-                misses.add('input-arcs', corner, port, 'no hold arc to a clock')
+                misses.add('input-arcs', view, port, 'no hold arc to a clock')
 
 
 def check_output_arcs(misses, libraries, held, tied):
-    for corner, library in libraries.items():
+    for view, library in libraries.items():
         for port in sorted(library.ports):
             if library.direction(port) != 'output' or port in held or port in tied:
                 continue
             if not any(key[1] in CLOCK_TO_OUTPUT for key in library.timings(port)):
-                misses.add('output-arcs', corner, port, 'no clock-to-output arc')
+                misses.add('output-arcs', view, port, 'no clock-to-output arc')
 
 
-def compare_corners(misses, slow, fast):
+def compare_corners(misses, slow, fast, labels):
     """Same arcs in both views, and every clock delay and minimum period of the fast view well below
     the slow one."""
     compared = []
     for port in sorted(set(slow.ports) & set(fast.ports)):
         slow_timings, fast_timings = slow.timings(port), fast.timings(port)
         for key in sorted(set(slow_timings) ^ set(fast_timings)):
-            view = 'fast' if key in slow_timings else 'slow'
+            view = labels[1] if key in slow_timings else labels[0]
             misses.add('arc-sets', view, port, f'lacks the {key[1]} arc from {key[0] or "no pin"}')
         for key in sorted(set(slow_timings) & set(fast_timings)):
             if key[1] in CLOCK_TO_OUTPUT + CLOCK_TREE:
@@ -520,83 +603,183 @@ def compare_corners(misses, slow, fast):
                     fast_delay = fast.table_value(fast_tables[0])
                     compared.append((port, key, table, slow_delay, fast_delay))
                     if not fast_delay < FAST_SHARE * slow_delay:
-                        misses.add('fast-not-faster', 'fast', port,
+                        misses.add('fast-not-faster', labels[1], port,
                                    f'{key[1]} {table} from {key[0]}{" (" + key[2] + ")" if key[2] else ""}: '
                                    f'{fast_delay:.1f} ps, slow {slow_delay:.1f} ps')
     if not any(key[1] in CLOCK_TO_OUTPUT for _, key, _, _, _ in compared):
-        misses.add('fast-not-faster', 'fast', 'outputs', 'no clock-to-output arc to compare')
+        misses.add('fast-not-faster', labels[1], 'outputs', 'no clock-to-output arc to compare')
     return compared
+
+
+def mode_settings(text):
+    """'func:scan_en=0,scan_mode=0' as ('func', {'scan_en': '0', 'scan_mode': '0'})."""
+    mode, _, settings = text.partition(':')
+    cases = {}
+    for setting in filter(None, settings.split(',')):
+        port, _, value = setting.partition('=')
+        if not value:
+            raise argparse.ArgumentTypeError(f'{setting!r} is not PORT=VALUE')
+        cases[port] = value
+    return mode, cases
 
 
 def main():
     parser = argparse.ArgumentParser(description='Check the hand-off views of a revision against each other.')
     parser.add_argument('folder')
     parser.add_argument('--top', default='bcr_engine')
+    parser.add_argument('--revision', required=True)
+    parser.add_argument('--release', required=True)
     parser.add_argument('--supply-layer', default='M9')
+    parser.add_argument('--clocks', default='clk', help='clock names of every mode, separated by commas')
+    parser.add_argument('--mode', type=mode_settings, action='append', default=[],
+                        help="a mode and the values of its case analysis, such as 'func:scan_en=0'")
     parser.add_argument('--held-output', action='append', default=[],
-                        help='outputs that the constraints hold constant, which carry no arcs (a pattern)')
+                        help="MODE:PATTERN, outputs that the mode's constraints hold constant, which carry no arcs")
     options = parser.parse_args()
+    if not options.mode:
+        parser.error('name at least one --mode')
+    for text in options.held_output:
+        if text.partition(':')[0] not in dict(options.mode):
+            parser.error(f'--held-output {text!r} names no mode of --mode')
 
     # Exit 1 on any miss, a missing or unreadable view included, and 2 where the check itself breaks
     misses = Misses()
     top = options.top
+    name = f'{top}_{options.revision}_{options.release}'
+    tag = f'{top} {options.revision} release {options.release}'
+    modes = dict(options.mode)
+    clock_names = set(filter(None, options.clocks.split(',')))
 
-    def path(name):
-        return os.path.join(options.folder, name)
+    def path(view):
+        return os.path.join(options.folder, files[view])
+
+    # Every view, named for the revision and release
+    files = {'gds': f'{name}.gds', 'lef': f'{name}.lef', 'netlist': f'{name}.v', 'spef': f'{name}.spef',
+             'east': f'{name}_east_pins.txt'}
+    libraries = {}
+    for mode in modes:
+        files[f'sdc-{mode}'] = f'{name}_{mode}.sdc'
+        files[f'model-sdc-{mode}'] = f'{name}_{mode}_model.sdc'
+        libraries[mode] = {}
+        for corner in CORNERS:
+            files[f'{mode}-{corner}'] = f'{name}_{mode}_{corner}.lib'
+    present = set()
+    for view, file_name in files.items():
+        if not os.path.isfile(path(view)):
+            misses.add('view-missing', view, file_name, 'no such file')
+        elif os.path.getsize(path(view)) == 0:
+            misses.add('view-empty', view, file_name, 'the file is empty')
+        else:
+            present.add(view)
+    if os.path.isdir(options.folder):
+        for entry in sorted(os.listdir(options.folder)):
+            if entry.startswith(top + '_') and entry not in files.values() and not entry.endswith(('.new', '.raw')):
+                misses.add('view-name', 'folder', entry, f'not a view of {name}')
+
+    # Tags, and the cell name in the GDS and SPEF
+    for view in sorted(present):
+        try:
+            found = read_tag(path(view))
+        except (ViewError, OSError) as error:
+            misses.add('view-unreadable', view, files[view], str(error))
+            present.discard(view)
+            continue
+        if found != tag:
+            misses.add('tag', view, files[view], f'{found!r}, expected {tag!r}' if found else f'no tag, expected {tag!r}')
+    if 'gds' in present and not gds_has_structure(path('gds'), top):
+        misses.add('gds-cell', 'gds', files['gds'], f'no structure named {top}')
+    design = spef_design(path('spef')) if 'spef' in present else top
+    if design != top:
+        misses.add('spef-design', 'spef', files['spef'], f'*DESIGN is {design!r}, not {top!r}')
 
     views = {}
-    readers = (('lef', f'{top}.lef', lambda name: LefView(name, top)),
-               ('slow', f'{top}_slow.lib', lambda name: LibertyView(name, top)),
-               ('fast', f'{top}_fast.lib', lambda name: LibertyView(name, top)),
-               ('netlist', f'{top}.v', lambda name: read_netlist(name, top)),
-               ('east', 'east_pins.txt', read_east_pins))
-    for view, name, reader in readers:
-        if not os.path.isfile(path(name)):
-            misses.add('view-missing', view, name, 'no such file')
+    readers = [('lef', lambda file: LefView(file, top)), ('netlist', lambda file: read_netlist(file, top)),
+               ('east', read_east_pins)]
+    readers += [(f'{mode}-{corner}', lambda file: LibertyView(file, top)) for mode in modes for corner in CORNERS]
+    for view, reader in readers:
+        if view not in present:
             continue
         try:
-            views[view] = reader(path(name))
+            views[view] = reader(path(view))
         except (ViewError, ValueError, KeyError) as error:
-            misses.add('view-unreadable', view, name, str(error))
-    if not os.path.isfile(path(f'{top}.sdc')):
-        misses.add('view-missing', 'sdc', f'{top}.sdc', 'no such file')
-    if misses.lines:
-        return 1
+            misses.add('view-unreadable', view, files[view], str(error))
+    for mode in modes:
+        for corner in CORNERS:
+            if f'{mode}-{corner}' in views:
+                libraries[mode][f'{mode}-{corner}'] = views[f'{mode}-{corner}']
+    every_library = {view: library for mode in modes for view, library in libraries[mode].items()}
 
-    lef = views['lef']
-    libraries = {corner: views[corner] for corner in CORNERS}
-    directions, loaded, tied = views['netlist']
-    ports = check_ports(misses, lef, libraries, directions)
-    check_lef(misses, lef, libraries, options.supply_layer)
-    check_east_pins(misses, lef, *views['east'])
+    lef = views.get('lef')
+    ports = set()
+    directions, loaded, tied = views.get('netlist', ({}, set(), set()))
+    if lef and 'netlist' in views:
+        ports = check_ports(misses, lef, every_library, directions)
+    if lef:
+        check_lef(misses, lef, every_library, options.supply_layer)
+        if 'east' in views:
+            check_east_pins(misses, lef, *views['east'])
 
-    clocks, constant, no_setup, no_hold = read_constraints(path(f'{top}.sdc'), ports)
-    held = port_matches(' '.join(options.held_output), ports)
-    check_clocks(misses, libraries, clocks)
-    check_input_arcs(misses, libraries, loaded, clocks, constant, no_setup, no_hold)
-    check_output_arcs(misses, libraries, held, tied)
-    try:
-        compared = compare_corners(misses, libraries['slow'], libraries['fast'])
-    except (ViewError, ValueError, KeyError, IndexError) as error:
-        misses.add('view-unreadable', 'liberty', 'table', str(error))
-        compared = []
+    # Each mode's constraints, the model constraints made from them, and its models
+    summaries = []
+    for mode, cases in modes.items():
+        sdc = f'sdc-{mode}'
+        if sdc not in present:
+            continue
+        clocks, names, constant, no_setup, no_hold = read_constraints(path(sdc), ports)
+        for clock in sorted(clock_names - names):
+            misses.add('sdc-clocks', sdc, clock, 'no such clock')
+        for clock in sorted(names - clock_names):
+            misses.add('sdc-clocks', sdc, clock, f'a clock other than {sorted(clock_names)}')
+        for port, value in sorted(cases.items()):
+            if constant.get(port) != value:
+                misses.add('sdc-case', sdc, port, f'case value {constant.get(port)}, expected {value}')
+        model = f'model-sdc-{mode}'
+        if model in present:
+            expected, found = model_constraints(path(sdc)), list(sdc_commands(path(model)))
+            if expected != found:
+                first = next((number for number, (one, other) in enumerate(zip(expected, found)) if one != other),
+                             min(len(expected), len(found)))
+                misses.add('model-sdc', model, files[model],
+                           f'differs from {files[sdc]} without its driving cells, from command {first + 1}')
+
+        if not ports or len(libraries[mode]) != len(CORNERS):
+            continue
+        held = set()
+        for text in options.held_output:
+            held_mode, _, pattern = text.partition(':')
+            if held_mode == mode:
+                held |= port_matches(pattern, ports)
+        check_clocks(misses, libraries[mode], clocks)
+        check_input_arcs(misses, libraries[mode], loaded, clocks, set(constant), no_setup, no_hold)
+        check_output_arcs(misses, libraries[mode], held, tied)
+        slow, fast = (f'{mode}-{corner}' for corner in CORNERS)
+        try:
+            compared = compare_corners(misses, libraries[mode][slow], libraries[mode][fast], (slow, fast))
+        except (ViewError, ValueError, KeyError, IndexError) as error:
+            misses.add('view-unreadable', mode, 'table', str(error))
+            compared = []
+        summaries.append((mode, clocks, constant, no_hold, held, compared))
 
     # Summary
-    inputs = sum(1 for port in ports if directions[port] == 'input')
-    print(f'ports: {len(ports)} ({inputs} inputs, {len(ports) - inputs} outputs), supplies '
-          f'{sorted(name for name, pin in lef.pins.items() if pin["use"] in ("POWER", "GROUND"))}')
-    print(f'clocks: {sorted(clocks)}; no arcs expected on constant inputs {sorted(constant)}, '
-          f'{len(set(ports) - loaded - {p for p in ports if directions[p] == "output"})} unloaded inputs, '
-          f'tied outputs {sorted(tied)}, held outputs {len(held)}; hold not timed from {sorted(no_hold)}')
-    arcs = [entry for entry in compared if entry[1][1] in CLOCK_TO_OUTPUT]
-    if arcs:
-        ratios = [fast / slow for _, _, _, slow, fast in arcs if slow > 0]
-        print(f'clock-to-output at {COMPARE_LOAD_FF:g} fF: {len(arcs)} tables compared, fast/slow from '
-              f'{min(ratios):.2f} to {max(ratios):.2f}')
-    for port, key, table, slow_delay, fast_delay in compared:
-        if key[1] in CLOCK_TREE + MINIMUM_PERIOD:
-            print(f'  {port} {key[1]} {table}: slow {slow_delay:.1f} ps, fast {fast_delay:.1f} ps')
-    print('views: ' + ('FAIL' if misses.lines else 'PASS') + f', {len(misses.lines)} misses')
+    if ports and lef:
+        inputs = sum(1 for port in ports if directions[port] == 'input')
+        print(f'ports: {len(ports)} ({inputs} inputs, {len(ports) - inputs} outputs), supplies '
+              f'{sorted(name for name, pin in lef.pins.items() if pin["use"] in ("POWER", "GROUND"))}')
+        print(f'{len(set(ports) - loaded - {p for p in ports if directions[p] == "output"})} unloaded inputs, '
+              f'tied outputs {sorted(tied)}')
+    for mode, clocks, constant, no_hold, held, compared in summaries:
+        print(f'{mode}: clocks {sorted(clocks)}; no arcs expected on constant inputs '
+              f'{sorted(f"{port}={value}" for port, value in constant.items())}, held outputs {len(held)}; '
+              f'hold not timed from {sorted(no_hold)}')
+        arcs = [entry for entry in compared if entry[1][1] in CLOCK_TO_OUTPUT]
+        if arcs:
+            ratios = [fast / slow for _, _, _, slow, fast in arcs if slow > 0]
+            print(f'  clock-to-output at {COMPARE_LOAD_FF:g} fF: {len(arcs)} tables compared, fast/slow from '
+                  f'{min(ratios):.2f} to {max(ratios):.2f}')
+        for port, key, table, slow_delay, fast_delay in compared:
+            if key[1] in CLOCK_TREE + MINIMUM_PERIOD:
+                print(f'  {port} {key[1]} {table}: slow {slow_delay:.1f} ps, fast {fast_delay:.1f} ps')
+    print(f'views of {tag}: ' + ('FAIL' if misses.lines else 'PASS') + f', {len(misses.lines)} misses')
     return 1 if misses.lines else 0
 
 

@@ -1,4 +1,5 @@
 library (bcr_engine_fast) {
+  comment : "bcr_engine base release 1.0, func mode, fast corner";
   delay_model : table_lookup;
   time_unit : "1ps";
   capacitive_load_unit (1,fF);

@@ -1,4 +1,5 @@
-library (bcr_engine_slow) {
+library (bcr_engine_shift_fast) {
+  comment : "bcr_engine base release 0.9, shift mode, fast corner";
   delay_model : table_lookup;
   time_unit : "1ps";
   capacitive_load_unit (1,fF);

@@ -1,3 +1,4 @@
+# bcr_engine base release 1.0
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

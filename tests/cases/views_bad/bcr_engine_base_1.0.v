@@ -1,3 +1,4 @@
+// bcr_engine narrow release 1.0
 module bcr_engine (clk,
     hclk,
     rst_n,
