@@ -14,7 +14,7 @@ SIGNOFF_CONFIG_base   = signoff/bcr_engine.toml
 SIGNOFF_CONFIG_narrow = signoff/bcr_engine_narrow.toml
 SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(REVISION))
 
-.PHONY: synth place cts route final-def gds layout check-floorplan check-floorplan-bad compare-pins compare-pins-bad \
+.PHONY: synth place cts route final-def gds layout check-floorplan check-floorplan-bad compare-pins compare-pins-bad scan-wire \
         equivalence early picture clean
 
 include tools/flow.mk
@@ -65,6 +65,11 @@ compare-pins-bad:
 	grep -q '^MISS east order differs' $(PINS_BAD_LOG)
 	grep -q '^MISS irq is missing' $(PINS_BAD_LOG)
 
+# Routed wire of both final layouts by kind of net: scan chains, nets shared by a chain and the
+# function, scan enable, clocks and the rest
+scan-wire:
+	python3 scripts/scan_wire.py $(foreach revision,base narrow,$(ORFS_WORK)/results/asap7/bcr_engine/$(revision)/6_final.def)
+
 equivalence: equivalence-run
 
 early: $(PLACED_DEF)
@@ -103,12 +108,20 @@ doc/images/layout_narrow.png: build/picture/narrow/routed.png
 # each, and the project's own checks: scan shift through every chain of each final netlist, no unknown
 # control output after reset, utilization, SLVT share and clocks of each layout, the pin comparison,
 # and the hand-off views with their check. Every step runs, and the last line counts the failures.
-.PHONY: signoff
+# SIGNOFF_RELEASE=1 (or make release-signoff) applies the release bars, under which no item may stay
+# open.
+SIGNOFF_RELEASE ?= 0
+SIGNOFF_OPTIONS  = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
+
+.PHONY: signoff release-signoff
+release-signoff:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=1
+
 signoff:
 	scripts/run_tests.sh \
 	    base-layout      "$(MAKE) --no-print-directory REVISION=base layout" \
 	    narrow-layout    "$(MAKE) --no-print-directory REVISION=narrow layout" \
-	    base-signoff     "signoff run $(SIGNOFF_CONFIG_base)" \
+	    base-signoff     "signoff run $(SIGNOFF_CONFIG_base) $(SIGNOFF_OPTIONS)" \
 	    base-scan-shift  "$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan/base \
 	                          NETLIST=$(ORFS_WORK)/results/asap7/bcr_engine/base/6_final.v" \
 	    narrow-scan-shift "$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan/narrow \
@@ -119,4 +132,4 @@ signoff:
 	    pins             "$(MAKE) --no-print-directory compare-pins" \
 	    base-handoff     "$(MAKE) --no-print-directory REVISION=base handoff check-views" \
 	    narrow-handoff   "$(MAKE) --no-print-directory REVISION=narrow handoff check-views" \
-	    narrow-signoff   "signoff run $(SIGNOFF_CONFIG_narrow)"
+	    narrow-signoff   "signoff run $(SIGNOFF_CONFIG_narrow) $(SIGNOFF_OPTIONS)"

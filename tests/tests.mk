@@ -3,24 +3,30 @@
 PYTHON        ?= python3
 SIGNOFF_CI     = build/signoff/ci
 CI_THREADS    ?= 8
+CI_SIGNOFF_CORES ?= 6
 
 .PHONY: test test-model test-units test-function model cases
 
-# The suite: every step runs, failures are tallied, and the last line counts passes and failures
+# The suite: every step runs, failures are tallied, and the last line counts passes and failures.
+# Three lanes run side by side on about 15 cores: sign-off's function group, the flow to placement
+# with the checks on it, and the model, unit benches and bad cases.
 test:
 	scripts/run_tests.sh \
-	    model-tests    "$(MAKE) --no-print-directory test-model" \
-	    unit-benches   "$(MAKE) --no-print-directory test-units" \
 	    function       "$(MAKE) --no-print-directory test-function" \
+	    -- \
 	    place          "$(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) synth place" \
 	    floorplan      "$(MAKE) --no-print-directory check-floorplan" \
-	    floorplan-bad  "$(MAKE) --no-print-directory check-floorplan-bad" \
-	    layout-bad     "$(MAKE) --no-print-directory check-layout-bad" \
-	    pins-bad       "$(MAKE) --no-print-directory compare-pins-bad" \
 	    equivalence    "$(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) equivalence" \
 	    early          "$(MAKE) --no-print-directory early" \
 	    scan-shift     "$(MAKE) --no-print-directory scan-sim" \
 	    scan-shift-bad "$(MAKE) --no-print-directory scan-sim-bad" \
+	    -- \
+	    model-tests    "$(MAKE) --no-print-directory test-model" \
+	    unit-benches   "$(MAKE) --no-print-directory test-units" \
+	    floorplan-bad  "$(MAKE) --no-print-directory check-floorplan-bad" \
+	    layout-bad     "$(MAKE) --no-print-directory check-layout-bad" \
+	    pins-bad       "$(MAKE) --no-print-directory compare-pins-bad" \
+	    views-bad      "$(MAKE) --no-print-directory check-views-bad" \
 	    reset-x        "$(MAKE) --no-print-directory xprop-sim" \
 	    reset-x-bad    "$(MAKE) --no-print-directory xprop-sim-bad"
 
@@ -38,7 +44,8 @@ test-units:
 # Sign-off's function group on the RTL: the lock, design.json, the bench, its coverage and its mutants.
 # The verdict is PARTIAL (exit 0) when all of these pass or are pending, FAIL (exit 1) otherwise.
 test-function:
-	signoff run signoff/bcr_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
+	signoff run signoff/bcr_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
+	    --out $(SIGNOFF_CI)
 
 # Murphi models of the grant protocol, the lane pipeline and the edge-list ownership (outside CI)
 model: model-memory model-edge-lists
