@@ -14,7 +14,7 @@ SIGNOFF_CONFIG_base   = signoff/bcr_engine.toml
 SIGNOFF_CONFIG_narrow = signoff/bcr_engine_narrow.toml
 SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(REVISION))
 
-.PHONY: synth place cts route final-def gds layout check-floorplan check-floorplan-bad compare-pins compare-pins-bad scan-wire \
+.PHONY: synth place cts route final-def gds layout check-floorplan check-floorplan-bad compare-pins compare-pins-bad scan-wire chain-order-probe \
         equivalence early picture clean
 
 include tools/flow.mk
@@ -69,6 +69,17 @@ compare-pins-bad:
 # function, scan enable, clocks and the rest
 scan-wire:
 	python3 scripts/scan_wire.py $(foreach revision,base narrow,$(ORFS_WORK)/results/asap7/bcr_engine/$(revision)/6_final.def)
+
+# Whether the narrow revision could stitch its chains in an order of its own: the frozen check on a
+# copy of its final layout with the scan inputs of two flops exchanged must fail (sign-off exit 1)
+CHAIN_PROBE = build/probe/chain_swap
+chain-order-probe:
+	mkdir -p $(CHAIN_PROBE)
+	python3 scripts/chain_swap.py $(ORFS_WORK)/results/asap7/bcr_engine/narrow/6_final.def $(CHAIN_PROBE)/6_final.def
+	sed 's|^def = .*|def = "$(CHAIN_PROBE)/6_final.def"|' $(SIGNOFF_CONFIG_narrow) > $(CHAIN_PROBE)/chain_swap.toml
+	grep -q '^def = "$(CHAIN_PROBE)/6_final.def"' $(CHAIN_PROBE)/chain_swap.toml
+	status=0; signoff run $(CHAIN_PROBE)/chain_swap.toml --only frozen -j 2 --out $(CHAIN_PROBE)/signoff || status=$$?; \
+	    test $$status -eq 1
 
 equivalence: equivalence-run
 
