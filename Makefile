@@ -19,6 +19,7 @@ SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(REVISION))
 
 include tools/flow.mk
 include tools/handoff.mk
+include tools/mutant_equiv.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -82,7 +83,7 @@ build/picture/$(REVISION)/routed.png: $(FINAL_DEF) scripts/picture.tcl
 
 clean:
 	rm -rf build/synth build/orfs build/equivalence build/picture build/scan build/xprop build/pins_bad build/checks \
-	    build/handoff build/tests
+	    build/handoff build/tests build/mutant_equiv build/scan_leak
 
 # Test suite, model checks, and the simulator recipes of the scan and four-state benches
 include tests/tests.mk

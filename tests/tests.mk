@@ -49,3 +49,24 @@ cases:
 
 include model/murphi/memory.mk
 include model/murphi/edge_lists.mk
+
+# The bench must fail when scan_in reaches the function: an RTL copy with scan_in folded into the tile
+# data, built as the sign-off bench is, fails the workload run
+SCAN_LEAK_DIR  = build/scan_leak
+SCAN_LEAK_JOBS ?= 4
+
+.PHONY: scan-leak-bad
+scan-leak-bad:
+	rm -rf $(SCAN_LEAK_DIR)
+	mkdir -p $(SCAN_LEAK_DIR)
+	cp -r rtl $(SCAN_LEAK_DIR)/rtl
+	patch --quiet -p1 -d $(SCAN_LEAK_DIR) < tests/scan/leak.patch
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(SCAN_LEAK_JOBS) --Mdir $(SCAN_LEAK_DIR)/obj -o bench \
+	    --top-module bcr_engine_tb -Itb/models $(subst rtl/,$(SCAN_LEAK_DIR)/rtl/,$(RTL_FILES)) \
+	    $(wildcard tb/models/*.sv) tb/bcr_engine_tb.sv > $(SCAN_LEAK_DIR)/build.log 2>&1
+	$(SCAN_LEAK_DIR)/obj/bench +test=workload +period_ns=1 > $(SCAN_LEAK_DIR)/run.log 2>&1 || true
+	grep '^BENCH' $(SCAN_LEAK_DIR)/run.log | tail -n 4
+	! grep -q '^BENCH PASS' $(SCAN_LEAK_DIR)/run.log
+	grep -q '^BENCH FAIL' $(SCAN_LEAK_DIR)/run.log
+	@echo "scan-leak-bad: the bench failed on the leak of scan_in"
