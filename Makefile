@@ -19,6 +19,7 @@ SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(REVISION))
 
 include tools/flow.mk
 include tools/handoff.mk
+include tools/mutant_equiv_control.mk
 
 synth: $(SYNTH_NETLIST)
 

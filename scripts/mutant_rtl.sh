@@ -1,0 +1,18 @@
+#!/bin/bash
+# Mutated copy of rtl/ from tests/mutants/NAME.patch: scripts/mutant_rtl.sh NAME FOLDER
+set -euo pipefail
+name=$1
+folder=$2
+patch_file=tests/mutants/$name.patch
+
+if [ ! -f "$patch_file" ]; then
+    echo "mutant_rtl: no $patch_file" >&2
+    exit 1
+fi
+
+rm -rf "$folder/rtl"
+mkdir -p "$folder"
+cp -r rtl "$folder/rtl"
+
+# The patch must apply exactly, so that a moved line in rtl/ stops the run
+patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d "$folder" < "$patch_file"

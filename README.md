@@ -84,6 +84,7 @@ project's sign-off and is not part of this repository.
 | `make signoff` | both revisions from a clean checkout to GDS, the whole sign-off run of each, and every own check; the last line counts passes and failures |
 | `make model` | the Murphi models (outside CI; needs the Debian package `rumur`) |
 | `make cases` | regenerates the test case sets from the model |
+| `make mutant-equiv` | sequential equivalence from reset of the control mutants in `tests/mutants/` with the RTL (`make mutant-equiv-NUMBER` for one) |
 
 CI runs `.ci/run`, which installs `pytest` and calls `make test`.
 
