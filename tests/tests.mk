@@ -27,6 +27,7 @@ test:
 	    layout-bad     "$(MAKE) --no-print-directory check-layout-bad" \
 	    pins-bad       "$(MAKE) --no-print-directory compare-pins-bad" \
 	    views-bad      "$(MAKE) --no-print-directory check-views-bad" \
+	    scan-leak-bad  "$(MAKE) --no-print-directory scan-leak-bad" \
 	    reset-x        "$(MAKE) --no-print-directory xprop-sim" \
 	    reset-x-bad    "$(MAKE) --no-print-directory xprop-sim-bad"
 
