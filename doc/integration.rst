@@ -46,7 +46,9 @@ same list in both revisions, in port order from the south: ``res_valid``, ``res_
 ``res_last``, then ``res_data[63]`` down to ``res_data[0]``. Each keeps its height and layer, starting at
 y = 12.0 um on M4, and lies on the east edge of its die, at x = 258.336 um in the base and 230.850 um in
 the narrow revision. ``make compare-pins`` compares the final DEFs of the two revisions and lists every
-pin that differs.
+pin that differs. For the neighbour, the hand-off of each revision carries the east pins in order with
+their layers and heights as a generated file, ``bcr_engine_REVISION_RELEASE_east_pins.txt``, which
+``flow/handoff_pins.tcl`` writes from the final DEF.
 
 The hand-off views of each revision are collected in ``build/handoff/base/`` and
 ``build/handoff/narrow/``.
@@ -56,9 +58,24 @@ Clocks and resets
 
 ``clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous. Every crossing inside the block goes through a
 two-flop synchronizer with held data, so the SoC needs no relation between the two. The port budgets
-count from the mean arrival of the clock at the block's port registers, so the SoC's clock tree should
-deliver ``clk`` to the block's clock pin balanced with the localizer's and the result consumer's
-registers. The block's own insertion delay is in the run records.
+(650 ps outside the block on the tile link, 450 ps on the result stream, 1.0 ns on the AHB and the
+other ports) count from the mean arrival of the clock at the block's port registers. The SoC's clock
+tree must therefore clock the localizer's, the result consumer's and the AHB master's registers at the
+block's clock pin plus the insertion delay below, within its own skew budget. The port registers of each
+interface lie within 12 ps of that mean in both revisions.
+
+========  =======  ===================  ===================  ===================  ===================
+Revision  Corner   ``clk`` port regs    ``clk`` all regs     ``hclk`` port regs   ``hclk`` all regs
+========  =======  ===================  ===================  ===================  ===================
+base      slow     283.3 ps             283.8 ps, skew 25.7  126.9 ps             127.2 ps, skew 3.2
+base      fast     165.3 ps             164.6 ps, skew 19.1  73.7 ps              73.8 ps, skew 3.3
+narrow    slow     290.2 ps             292.7 ps, skew 35.3  120.3 ps             120.3 ps, skew 3.9
+narrow    fast     168.7 ps             168.8 ps             69.6 ps              69.6 ps
+========  =======  ===================  ===================  ===================  ===================
+
+The figures are mean arrivals after the clock pin, from ``make check-layout`` on the final layouts of
+run 07, which the release layouts repeat exactly. The SDCs of the hand-off refer each budget to a
+register near that mean, and the timing models carry the same delays.
 
 ``rst_n`` may be asserted at any time. The block synchronizes both its assertion and its release, so the
 localizer and the result consumer see ``tile_ready`` and ``res_valid`` fall at a ``clk`` edge, never in
@@ -67,7 +84,12 @@ block uses it directly as the synchronous reset of its ``hclk`` logic.
 
 In scan shift both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, and the eight chains run
 from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the ``clk`` registers and chain 7 the ``hclk``
-registers. In function mode both scan controls must be 0, and ``scan_out`` is then held at 0.
+registers. In function mode both scan controls must be tied to 0, and ``scan_out`` is then held at 0.
+``scan_in`` is ignored in function mode and may carry any value. The function-mode constraints
+therefore time it with a two-cycle setup against the scan flops' SI pins, which ``scan_en`` never
+selects there, and the testbench drives it with random values in every function-mode run.
+``scan_mode`` also bypasses the core reset synchronizer for test, so it must never rise in function
+mode.
 
 Power
 -----
@@ -83,7 +105,12 @@ strap of its own net. The feed points given to the sign-off run (``[power] sourc
 ``signoff/bcr_engine.toml`` and ``signoff/bcr_engine_narrow.toml``) are those bump sites. Every site of
 the base lies inside the narrow outline, so both revisions are fed at the same points. The limit for the
 block is 3% of the supply per rail.
-Because the SoC's own grid drops too, its share must be budgeted on top of the block's figure.
+
+The 3% is the specification's limit for the whole path from the bumps to the cells, and the drops of
+the two levels add. The block takes up to 2.60% of VDD and 1.89% of VSS (narrow revision, run 07; the
+base takes 2.57% and 1.88%), so the SoC's own grid, from the package to the bump sites above, must drop
+less than 0.40% of the supply on VDD and 1.11% on VSS at the block's 56.5 mW. A bump map with other sites
+or a wider pitch needs a new analysis of the block.
 
 The SRAM power in the analysis is an estimate on abstract models: 1.5 mW for each tile bank and 1.0 mW for
 each other macro.
