@@ -75,16 +75,19 @@ project's sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite: model tests, unit benches, sign-off's function group (lock, design, bench, coverage, mutants), synthesis and placement with scan, floorplan and scan checks, the bad inputs of the own checks, equivalence, the early sign-off run, scan shift and four-state simulations |
+| `make test` | the CI suite, in three lanes side by side: sign-off's function group (lock, design, bench, coverage, mutants); synthesis and placement with scan, the floorplan check, equivalence, the early sign-off run and scan shift; the model tests, unit benches, four-state simulation and the bad inputs of the own checks |
 | `make synth`, `make place` | synthesis, and layout through global placement with scan stitched |
 | `make layout` | clock tree, routing, GDS and the final DEF; `REVISION=narrow` for the narrow revision, after the base's placement |
 | `make check-layout` | own checks of a final layout: utilization, SLVT share, M1 use, pin layers, clock insertion and skew at both corners |
 | `make compare-pins` | north and south pins of the two revisions identical, east order kept |
-| `make handoff`, `make check-views` | GDS, LEF, a Liberty model per corner, netlist, SPEF, SDC and the east pin order of a revision in `build/handoff/REVISION/`, and their check |
+| `make handoff`, `make check-views` | the views of a revision for release `RELEASE` (1.0): GDS, LEF, netlist, SPEF, the SDC of each mode, a timing model per mode and corner, and the east pin order, in `build/handoff/REVISION/`, and their check (see `doc/integration.rst`) |
 | `make signoff` | both revisions from a clean checkout to GDS, the whole sign-off run of each, and every own check; the last line counts passes and failures |
+| `make release-signoff` | the same with the sign-off command's release bars, under which nothing may stay open |
+| `make scan-wire` | routed wire of both final layouts by kind of net (scan chains, nets shared by chain and function, scan enable, clocks, the rest) |
+| `make chain-order-probe` | the frozen check on a narrow layout with two flops' scan inputs exchanged, which must fail |
+| `make mutant-equiv` | sequential equivalence from reset of the surviving mutants in `tests/mutants/` with the frozen RTL (`make mutant-equiv-NUMBER` for one) |
 | `make model` | the Murphi models (outside CI; needs the Debian package `rumur`) |
 | `make cases` | regenerates the test case sets from the model |
-| `make mutant-equiv` | sequential equivalence from reset of the control mutants in `tests/mutants/` with the RTL (`make mutant-equiv-NUMBER` for one) |
 
 CI runs `.ci/run`, which installs `pytest` and calls `make test`.
 
