@@ -194,8 +194,11 @@ waiting for an idle engine, counters, interrupts, ``rst`` alone, a one-cycle ``r
 configuration that the register file has held) and ``rst`` at every cycle of a status transfer (a
 snapshot must never mix two). It passes, and it fails on a copy whose held data is reset by ``hrst`` and
 on a copy in which ``rst`` does not set ``config_request``. It does not fail on a copy without the settle
-wait: in a zero-delay simulation the capture of a cut request always lands before the reload, so that wait
-rests on the timing argument above.
+wait: in a zero-delay simulation the capture of a cut request always lands before the reload, so the
+wait's purpose rests on the timing argument above. The engine's testbench times the wait itself. At the
+end of its ``core_reset`` run it gives the core a one-cycle reset between two ``hclk`` edges, reads
+``TILE_COUNT`` in every ``hclk`` cycle, and requires the old count to hold for 28 ``clk`` plus two ``hclk``
+cycles (33 ns), which a shorter wait breaks.
 
 The unit testbench does not look at ``config_changing`` or ``register_enable``. The engine's testbench
 does: its ``registers`` and ``bus_reset`` runs start a tile right after a configuration write and its
