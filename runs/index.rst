@@ -81,3 +81,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - 0
      - 0
      - 12,307 (base), 12,225 (narrow)
+   * - :doc:`08 closure <2026-12-21-08-closure>`
+     - ``4c9b0a3``
+     - function group and CI in a clean clone (no new layout); 27 of 30 and 17 of 20 mutants caught
+     - n/a (layouts of run 07)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
