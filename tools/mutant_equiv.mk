@@ -1,49 +1,11 @@
-# Sequential equivalence of a mutated RTL copy against the frozen RTL, from reset, for mutants that no
-# input sequence can tell apart. tests/mutants/NUMBER.patch makes the copy, which is synthesized as
-# the design is and compared with the reference of the frozen RTL. Exit 0 of eqcheck is the
-# only pass; 1 (a difference) and 2 (no answer) both fail the target.
-
-MUTANT_EQ_DIR     = build/mutant_equiv
-MUTANT_EQ_THREADS ?= 4
-MUTANT_EQ_WALL    ?= 1800
-
-# Survivors of the mutants check that no bench run catches
-MUTANT_EQ_NUMBERS = 6 16 20
-
-.PHONY: mutant-equiv $(foreach number,$(MUTANT_EQ_NUMBERS),mutant-equiv-$(number))
-
-mutant-equiv: $(foreach number,$(MUTANT_EQ_NUMBERS),mutant-equiv-$(number))
-
-# Reference of the frozen RTL, shared by every job
-$(MUTANT_EQ_DIR)/golden/reference.v: $(RTL_FILES)
-	mkdir -p $(dir $@)
-	$(GATESYN) ref --top bcr_engine $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
-	    --findings $(dir $@)findings.txt -o $@ $(RTL_FILES)
-
-$(foreach number,$(MUTANT_EQ_NUMBERS),mutant-equiv-$(number)): mutant-equiv-%: $(MUTANT_EQ_DIR)/golden/reference.v tests/mutants/%.patch
-	rm -rf $(MUTANT_EQ_DIR)/$*
-	mkdir -p $(MUTANT_EQ_DIR)/$*/in
-	scripts/mutant_rtl.sh $* $(MUTANT_EQ_DIR)/$*/src
-	printf '%s\n' $(subst rtl/,$(MUTANT_EQ_DIR)/$*/src/rtl/,$(RTL_FILES)) > $(MUTANT_EQ_DIR)/$*/src/files.txt
-	mkdir -p $(MUTANT_EQ_DIR)/$*/in/stages $(MUTANT_EQ_DIR)/$*/src/reports
-	$(GATESYN) tools/synth.tcl $(MUTANT_EQ_DIR)/$*/src/files.txt constraints/bcr_engine_func.sdc \
-	    $(MUTANT_EQ_DIR)/$*/in/mutant.v $(MUTANT_EQ_DIR)/$*/src/reports $(MUTANT_EQ_DIR)/$*/in/stages \
-	    $(MUTANT_EQ_THREADS) > $(MUTANT_EQ_DIR)/$*/src/synth.log 2>&1
-	cp $(MUTANT_EQ_DIR)/golden/reference.v $(MUTANT_EQ_DIR)/golden/reference.v.boxes $(MUTANT_EQ_DIR)/$*/in/
-	sed -e 's/@THREADS@/$(MUTANT_EQ_THREADS)/' -e 's/@WALL@/$(MUTANT_EQ_WALL)/' \
-	    -e 's#@LIBS@#$(shell echo $(EQ_LIBS) | sed 's/ /, /g')#' tools/mutant_equiv.yaml \
-	    > $(MUTANT_EQ_DIR)/$*/job.yaml
-	cd $$(realpath $(MUTANT_EQ_DIR)/$*) && $(EQCHECK) --config job.yaml
-
-# Control mutants. The reference is the RTL as it stands, and the candidate is the mutated copy
-# synthesized with every register kept. A mutant inside one block is compared as that block; one that
-# acts in a single instance is compared as the whole engine.
+# Sequential equivalence from reset of mutated RTL copies (tests/mutants/) with the frozen RTL
 
 .PHONY: mutant-equiv mutant-equiv-changed
 
 MUTANT_EQ_ROOT    = $(abspath $(or $(realpath build),build))/mutant_equiv
+MUTANT_EQ_THREADS ?= 3
 MUTANT_EQ_BUDGET  ?= 900
-MUTANT_EQ_NAMES   ?= 98 103 90
+MUTANT_EQ_NAMES   ?= 6 16 20 90 98 103
 
 MUTANT_EQ_CELL_LIBS  = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
                            OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz, \
@@ -51,54 +13,113 @@ MUTANT_EQ_CELL_LIBS  = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_S
 MUTANT_EQ_MACRO_LIBS = $(foreach ram,fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 MUTANT_EQ_LIBS       = $(MUTANT_EQ_CELL_LIBS) $(MUTANT_EQ_MACRO_LIBS)
 
-# Blocks and their sources
-MUTANT_EQ_CODE128 = rtl/bcr_dec_front.sv rtl/bcr_dec_delay.sv rtl/bcr_dec_code128.sv
+# Sources of the blocks
+MUTANT_EQ_DECODER = rtl/bcr_dec_front.sv rtl/bcr_dec_delay.sv
+MUTANT_EQ_FETCH   = rtl/bcr_pkg.sv rtl/bcr_lane_fetch.sv rtl/bcr_line_stepper.sv rtl/bcr_word_cache.sv rtl/bcr_resampler.sv
+MUTANT_EQ_LANE    = $(MUTANT_EQ_FETCH) rtl/bcr_lane.sv rtl/bcr_edge_locator.sv rtl/bcr_width_quantizer.sv rtl/bcr_edge_writer.sv
 
-MUTANT_EQ_TOP_98       = bcr_dec_code128
-MUTANT_EQ_FILES_98     = $(MUTANT_EQ_CODE128)
-MUTANT_EQ_KIND_98      = block
-MUTANT_EQ_TOP_changed   = bcr_dec_code128
-MUTANT_EQ_FILES_changed = $(MUTANT_EQ_CODE128)
-MUTANT_EQ_KIND_changed  = block
-MUTANT_EQ_TOP_103      = bcr_engine
-MUTANT_EQ_FILES_103    = $(RTL_FILES)
-MUTANT_EQ_KIND_103     = top
-MUTANT_EQ_TOP_90       = bcr_engine
-MUTANT_EQ_FILES_90     = $(RTL_FILES)
-MUTANT_EQ_KIND_90      = top
+# Jobs. A job is named after its patch, with a suffix for a second scope of the same mutant. A
+# block job leaves the block's inputs free, which claims more than the engine needs. TOP and FILES
+# give the design, KIND the clocks and resets, PARAMETERS the candidate's top parameters and SHARED
+# those of both designs.
+MUTANT_EQ_TOP_6             = bcr_engine
+MUTANT_EQ_FILES_6           = $(RTL_FILES)
+MUTANT_EQ_KIND_6            = top
+
+MUTANT_EQ_TOP_6-fetch       = bcr_lane_fetch
+MUTANT_EQ_FILES_6-fetch     = $(MUTANT_EQ_FETCH)
+MUTANT_EQ_KIND_6-fetch      = block
+MUTANT_EQ_PARAMETERS_6-fetch = MUTANT=1
+
+MUTANT_EQ_TOP_16            = bcr_resampler
+MUTANT_EQ_FILES_16          = rtl/bcr_resampler.sv
+MUTANT_EQ_KIND_16           = block
+MUTANT_EQ_PARAMETERS_16     = MUTANT=1
+
+MUTANT_EQ_TOP_16-lane       = bcr_lane
+MUTANT_EQ_FILES_16-lane     = $(MUTANT_EQ_LANE)
+MUTANT_EQ_KIND_16-lane      = block
+MUTANT_EQ_SHARED_16-lane    = LANE=1
+
+MUTANT_EQ_TOP_16-engine     = bcr_engine
+MUTANT_EQ_FILES_16-engine   = $(RTL_FILES)
+MUTANT_EQ_KIND_16-engine    = top
+
+# The Code 39 decoder of direction 0 behind its clock gate, connected as in the engine
+MUTANT_EQ_TOP_20            = bcr_code39_slot
+MUTANT_EQ_FILES_20          = tests/mutants/blocks/bcr_code39_slot.sv rtl/bcr_clock_gate.sv \
+                              $(MUTANT_EQ_DECODER) rtl/bcr_dec_code39.sv
+MUTANT_EQ_KIND_20           = slot
+
+MUTANT_EQ_TOP_20-engine     = bcr_engine
+MUTANT_EQ_FILES_20-engine   = $(RTL_FILES)
+MUTANT_EQ_KIND_20-engine    = top
+
+MUTANT_EQ_TOP_90            = bcr_dec_code39
+MUTANT_EQ_FILES_90          = $(MUTANT_EQ_DECODER) rtl/bcr_dec_code39.sv
+MUTANT_EQ_KIND_90           = block
+MUTANT_EQ_PARAMETERS_90     = MUTANT=1
+
+MUTANT_EQ_TOP_90-engine     = bcr_engine
+MUTANT_EQ_FILES_90-engine   = $(RTL_FILES)
+MUTANT_EQ_KIND_90-engine    = top
+
+MUTANT_EQ_TOP_98            = bcr_dec_code128
+MUTANT_EQ_FILES_98          = $(MUTANT_EQ_DECODER) rtl/bcr_dec_code128.sv
+MUTANT_EQ_KIND_98           = block
+
+MUTANT_EQ_TOP_103           = bcr_dec_i2of5
+MUTANT_EQ_FILES_103         = $(MUTANT_EQ_DECODER) rtl/bcr_dec_i2of5.sv
+MUTANT_EQ_KIND_103          = block
+MUTANT_EQ_PARAMETERS_103    = MUTANT=1
+
+MUTANT_EQ_TOP_103-engine    = bcr_engine
+MUTANT_EQ_FILES_103-engine  = $(RTL_FILES)
+MUTANT_EQ_KIND_103-engine   = top
+
+MUTANT_EQ_TOP_changed       = bcr_dec_code128
+MUTANT_EQ_FILES_changed     = $(MUTANT_EQ_DECODER) rtl/bcr_dec_code128.sv
+MUTANT_EQ_KIND_changed      = block
 
 # Clocks, resets and held inputs of each kind
 MUTANT_EQ_JOB_block = "clock: [clk]" "reset: {rst: 1}" "reset_cycles: 2"
-MUTANT_EQ_JOB_top   = "clock: [clk, hclk]" "control_rule: off" "constants: {scan_en: 0, scan_mode: 0}" \
-                      "reset: {rst_n: 0, hresetn: 0}" "reset_cycles: 4"
+MUTANT_EQ_JOB_slot  = "clock: [clk]" "clock_gates: as_enables" "constants: {scan_en: 0}" "reset: {rst: 1}" \
+                      "reset_cycles: 2"
+MUTANT_EQ_JOB_top   = "clock: [clk, hclk]" "control_rule: off" "clock_gates: as_enables" \
+                      "constants: {scan_en: 0, scan_mode: 0}" "reset: {rst_n: 0, hresetn: 0}" "reset_cycles: 4"
 
 # The checker refuses a path through a symbolic link and inputs in its working folder, so it runs in
 # the real folder with the inputs one folder below.
-mutant_eq_dir = $(MUTANT_EQ_ROOT)/$(1)
+mutant_eq_dir   = $(MUTANT_EQ_ROOT)/$(1)
+mutant_eq_patch = $(firstword $(subst -, ,$(1)))
+mutant_eq_list  = $(if $(strip $(1)),$(subst $(space),$(comma),$(strip $(1))),none)
+comma := ,
+space := $(subst ,, )
 
 mutant_eq_prepare = \
 	rm -rf $(call mutant_eq_dir,$(1)) && mkdir -p $(call mutant_eq_dir,$(1))/in && \
-	scripts/mutant_rtl.sh $(1) $(call mutant_eq_dir,$(1))/in/mutant && \
-	$(GATESYN) ref --top $(MUTANT_EQ_TOP_$(1)) $(foreach lib,$(MUTANT_EQ_LIBS),--lib $(lib)) \
+	scripts/mutant_rtl.sh $(call mutant_eq_patch,$(1)) $(call mutant_eq_dir,$(1))/in/mutant && \
+	$(GATESYN) ref --top $(MUTANT_EQ_TOP_$(1)) $(addprefix -G ,$(MUTANT_EQ_SHARED_$(1))) \
+	    $(foreach lib,$(MUTANT_EQ_LIBS),--lib $(lib)) \
 	    --findings $(call mutant_eq_dir,$(1))/in/findings.txt -o $(call mutant_eq_dir,$(1))/in/reference.v \
 	    $(MUTANT_EQ_FILES_$(1)) > $(call mutant_eq_dir,$(1))/reference.log 2>&1 && \
 	$(GATESYN) tools/mutant_synth.tcl $(MUTANT_EQ_TOP_$(1)) $(call mutant_eq_dir,$(1))/in/mutant.v \
 	    $(call mutant_eq_dir,$(1))/in/stages $(MUTANT_EQ_THREADS) \
+	    $(call mutant_eq_list,$(MUTANT_EQ_SHARED_$(1)) $(MUTANT_EQ_PARAMETERS_$(1))) \
 	    $(addprefix $(call mutant_eq_dir,$(1))/in/mutant/,$(MUTANT_EQ_FILES_$(1))) \
 	    > $(call mutant_eq_dir,$(1))/synth.log 2>&1 && \
-	printf '%s\n' \
-	    "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/mutant.v', 'in/reference.v.boxes']" \
-	    "verilog_design1_top: $(MUTANT_EQ_TOP_$(1))" "verilog_design2_top: $(MUTANT_EQ_TOP_$(1))" \
-	    "liberty_files: [$(shell echo $(MUTANT_EQ_LIBS) | sed 's/ /, /g')]" \
-	    "mode: reset" "unset_registers: chosen_after_reset" "golden_x: free" "coarse_cells: true" \
-	    $(MUTANT_EQ_JOB_$(MUTANT_EQ_KIND_$(1))) "hints: ['in/stages/hints']" \
-	    "budget_wall_s: $(MUTANT_EQ_BUDGET)" "threads: $(MUTANT_EQ_THREADS)" \
-	    "report_json: report.json" "log_file: eqcheck.log" > $(call mutant_eq_dir,$(1))/job.yaml
+	sed -e 's/@TOP@/$(MUTANT_EQ_TOP_$(1))/' -e 's/@THREADS@/$(MUTANT_EQ_THREADS)/' \
+	    -e 's/@BUDGET@/$(MUTANT_EQ_BUDGET)/' \
+	    -e 's\#@LIBS@\#$(subst $(space),$(comma)$(space),$(strip $(MUTANT_EQ_LIBS)))\#' tools/mutant_equiv.yaml \
+	    > $(call mutant_eq_dir,$(1))/job.yaml && \
+	printf '%s\n' $(MUTANT_EQ_JOB_$(MUTANT_EQ_KIND_$(1))) >> $(call mutant_eq_dir,$(1))/job.yaml
 
 # Only exit 0 passes: 1 is a difference, and 2 is no answer within the budget, which proves nothing.
+# The verdict line is kept beside the job as verdict.txt.
 mutant-equiv-%:
 	$(call mutant_eq_prepare,$*)
-	cd $(call mutant_eq_dir,$*) && $(EQCHECK) --config job.yaml
+	cd $(call mutant_eq_dir,$*) && { /usr/bin/time -f 'wall %e s' -o wall.txt $(EQCHECK) --config job.yaml; \
+	    status=$$?; grep 'Verdict:' eqcheck.log | sed 's/^.*\[eqcheck\] //' > verdict.txt; cat wall.txt verdict.txt; exit $$status; }
 
 mutant-equiv: $(addprefix mutant-equiv-,$(MUTANT_EQ_NAMES))
 
