@@ -31,28 +31,48 @@ that the design reaches and that ``runs/signoff.csv`` records::
 
 The other six have no bench case. Each is rebuilt as a patch on a copy of the RTL
 (``tests/mutants/NUMBER.patch``), and ``make mutant-equiv-NUMBER`` compares it with the frozen RTL from
-reset. None of these runs ended with a proof, so all six stay survivors.
+reset, as the block that holds it with free inputs and as the whole engine. The candidate is synthesized
+with every register kept and no inferred clock gate, so that registers pair by name. Every run used one
+thread. None ended with a proof, so all six stay survivors.
 
-======  ===============================================  =========================================================
-Mutant  Change                                           Equivalence run (exit 2 is no answer, so no proof)
-======  ===============================================  =========================================================
-6       lane 1 grant delay bit, feeds only the clock     not run in this record
-        gate's enable
-16      lost reset of lane 1's resampler ``sample_valid``  whole engine, 1,800 s, 3 threads: exit 2
-20      Code 39 clock gate of direction 0 held open      whole engine, 1,200 s, 1 thread: exit 2
-90      Code 39 ``cand_tile`` condition, direction 1     whole engine, 600 s, 1 thread: exit 2
-98      Code 128 ``have_last`` in the stop check         ``bcr_dec_code128`` alone, 900 s, 2 threads: exit 2
-103     I2of5 delay ``advance`` in ``active``, direction 1 whole engine, 600 s, 1 thread: exit 2
-======  ===============================================  =========================================================
+======  ==============================================  =============================  =================================
+Mutant  Change                                          Block job, free inputs         Engine job
+======  ==============================================  =============================  =================================
+6       lane 1 grant delay bit, feeds only the clock    exit 1 at ``fetch_busy``       exit 2 after 2,636 s
+        gate's enable                                   (23 s)
+16      lost reset of lane 1's resampler                exit 1 at ``busy``, and at     exit 2 after 1,864 s
+        ``sample_valid``                                ``lane_active`` as a lane
+20      Code 39 clock gate of direction 0 held open     exit 2 after 2,204 s           exit 2 after 1,848 s
+90      Code 39 ``cand_tile`` condition, direction 1    exit 1 at ``cand_tile[10]``    exit 2 after 1,467 s
+98      Code 128 ``have_last`` in the stop check        exit 2 after 2,259 s           not run
+103     I2of5 delay ``advance`` in ``active``,          exit 2 after 548 s             exit 2 after 600 s (earlier job)
+        direction 1
+======  ==============================================  =============================  =================================
 
-For 98 the reason is known: a start clears both ``have_last`` and ``length``, and ``length`` only grows
-once ``have_last`` is 1, so ``length != 0`` already implies ``have_last``. The checker would need that
-invariant and does not find it by itself (``eqcheck open`` places the failing goals in unreachable
-states). For 90 a directed case was built (the second direction's line 14 read last while the vote held
-on a stopped result stream) and did not catch the mutant, because the edge store leaves 16 cycles
-between tiles and the line-end beat comes 6 cycles after the last element. The case was dropped again.
-A sweep of one-cycle resets over part of a Code 128 scan found nothing for 16, which shows nothing
-either way.
+An exit 1 of a block job shows a difference at the block's ports under inputs that the engine may
+never give, so it decides nothing for the engine. For 6 the trace grants a port that nothing asked
+for, which the engine's arbiter never does, and for 90 ``cand_tile`` moves while no candidate is
+offered, where the vote unit reads it only when it grants a line-end beat. For 16 the trace is
+reachable in the engine: a one-cycle reset while ``valid_2`` holds 1 leaves a stray ``sample_valid``
+and keeps ``lane_active`` high a cycle longer, and ``bcr_reset_sync`` does pass a one-cycle ``rst_n``
+pulse. Whether that reaches an engine output was not decided. The bench case to write is a one-cycle
+``rst_n`` pulse while lane 1 resamples, followed by a normal line, with results and status compared.
+A sweep of one-cycle resets over part of a Code 128 scan found nothing, which shows nothing either way.
+
+The engine jobs all stop the same way::
+
+    diagnosis: 373 registers have no partner
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 2635 s;
+    no-proof no relation between the registers was found
+
+The unpaired registers are the locator's remainder registers of every lane and registers that nothing
+reads (``u_ahb_regs.phase_strobe``, for example), a weakness of every engine job. For 98 the reason is
+known: a start clears both ``have_last`` and ``length``, and ``length`` only grows once ``have_last`` is 1,
+so ``length != 0`` already implies ``have_last``. The checker would need that invariant and does not find
+it by itself (``eqcheck open`` asks for more relation lines), and no form of hint line that it accepts
+was found. For 90 a directed case was built (the second direction's line 14 read last while the vote held
+on a stopped result stream) and did not catch the mutant, because the edge store leaves 16 cycles between
+tiles and the line-end beat comes 6 cycles after the last element. The case was dropped again.
 
 The mutants check of the function group in the clean clone::
 
@@ -122,5 +142,5 @@ joined (the view check's and ``scan-leak-bad``). A clean clone of ``4c9b0a3`` wi
 ran ``.ci/run`` to ``16 passed, 0 failed`` in 16 min 34 s, against 23 minutes for 14 steps in one lane
 before. The function group is the long lane (990 s); the other two ended after 12 minutes.
 
-What was not run: the equivalence job of mutant 6; the shift mode of the bench, which has no
+What was not run: the engine job of mutant 98, and a hint for its invariant; the shift mode of the bench, which has no
 function-mode stimulus to check (scan shift is simulated by ``make scan-sim``).
