@@ -1,5 +1,5 @@
 Run 08: better tests for the survivors, the narrow wire, and CI in lanes
-=======================================================================
+========================================================================
 
 This run closes what run 07 left open without touching the RTL (frozen at ``d963505``) or either
 layout. The function group ran in a clean clone of commit ``4c9b0a3`` with an empty home folder, as
