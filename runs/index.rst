@@ -90,3 +90,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - n/a
      - n/a
      - n/a
+   * - :doc:`09 release 1.0 <2026-12-21-09-release>`
+     - ``746ee02``
+     - both revisions from a clean clone with the release bars; SIGNOFF PASS for each, 12 of 12 own steps
+     - +30.0 (base), +9.2 (narrow)
+     - 0
+     - +11.6 (base), +10.5 (narrow), fast corner
+     - 0
+     - 0
+     - 12,307 (base), 12,225 (narrow)

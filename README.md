@@ -10,14 +10,15 @@ outline and a narrow one whose east strip goes to the neighbouring block.
 
 ![Routed base revision](doc/images/layout.png)
 
-**Status.** Both revisions are signed off. `make signoff` from a clean checkout of commit `5e2a990`
-(run 07, `runs/2026-12-20-07-make-signoff.rst`) gave SIGNOFF PASS for the base and for the narrow
-revision, and every own check passed (12 of 12 steps). The RTL is frozen at commit `d963505`.
-`signoff/pending` is empty.
+**Status.** Release 1.0 is signed off in both revisions. `make release-signoff` from a clean clone of
+commit `746ee02` (run 09, `runs/2026-12-21-09-release.rst`) gave SIGNOFF PASS under the sign-off
+command's release bars for the base and for the narrow revision, and every own check passed (12 of 12
+steps, 107 minutes). The RTL is frozen at commit `d963505`. `signoff/pending` is empty. The release note is
+`doc/release.rst`, and the integration notes are `doc/integration.rst`.
 
 ## Targets and results
 
-All figures are from run 07. Slack is the sign-off command's, with its own extraction and 5% OCV, in
+All figures are from run 09. Slack is the sign-off command's, with its own extraction and 5% OCV, in
 both modes at the slow and fast corners; the worst mode is given.
 
 | Target (specification) | Base | Narrow |
@@ -25,8 +26,8 @@ both modes at the slow and fast corners; the worst mode is given.
 | Core clock 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup uncertainty | setup slack +30.0 ps (SS), +162.2 ps (FF) | +9.2 ps (SS), +157.3 ps (FF) |
 | Hold, 8 ps uncertainty | +29.3 ps (SS), +11.6 ps (FF) | +17.1 ps (SS), +10.5 ps (FF) |
 | AHB-Lite clock 400 MHz, scan shift 100 MHz | met in both modes | met in both modes |
-| Port budgets: tile link 650 ps, result stream 450 ps, AHB, scan, clock and reset 1.0 ns | met; port registers within 12.4 ps of their mean arrival (limit 50 ps) | met |
-| Outline 1.6:1, long east-west | 258.336 x 161.460 um | 230.850 x 161.460 um, east strip given away |
+| Port budgets: tile link 650 ps, result stream 450 ps, AHB, scan, clock and reset 1.0 ns | met; port registers within 12.4 ps of their mean arrival (limit 50 ps) | met; within 8.4 ps |
+| Outline 1.6:1, long east-west; die area at most 41,711 um2 | 258.336 x 161.460 um (41,711 um2) | 230.850 x 161.460 um (37,273 um2), east strip given away |
 | Utilization: base 50%, narrow 56% | 49.93% | 55.65% |
 | Signals on M1 to M7, M8 and M9 power | met (sign-off `routing`) | met |
 | Static IR drop 3% per rail | VDD 2.57%, VSS 1.88% at 56.3 mW | VDD 2.60%, VSS 1.89% at 56.5 mW |
@@ -35,7 +36,7 @@ both modes at the slow and fast corners; the worst mode is given.
 | One netlist for both revisions | | sign-off `frozen`: no change of ports, logic or pin order against the base |
 | At most 600 cycles per line a lane carries, at the worst orientation | 395 (1,973 cycles over 5 lines per lane, angle 832, pitch 48) | same netlist |
 | About 50,000 cells | 56,706 at synthesis (three lanes) | same netlist |
-| Bench, coverage 90%, mutants | 15 of 15 runs, 94.3% lines, 91.4% branches, 26 of 30 and 16 of 20 mutants killed | same |
+| Bench, coverage 90%, mutants | 15 of 15 runs, 94.3% lines, 91.4% branches, 27 of 30 and 17 of 20 mutants killed | same |
 | Clock insertion and skew (own check, SS) | `clk` 283.8 ps mean, 25.7 ps skew; `hclk` 127.2 ps, 3.2 ps | `clk` 292.7 ps, 35.3 ps; `hclk` 120.3 ps, 3.9 ps |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
@@ -44,10 +45,15 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 | Item | State |
 |---|---|
-| Surviving mutants | 4 of 30 survive (a lane fetch clock-gate enable term, a lost reset of a resampler's valid, a CDC settle bit, a clock gate's test enable), and 4 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`, a bank arbiter age bit); the bars (85% and 70%) are met, but no better test has been written for them yet |
+| Surviving mutants | 3 of 30 (lane 1's grant delay bit behind a clock-gate enable, a lost reset of a resampler valid, a Code 39 clock gate held open) and 3 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`) survive. No bench case catches them, and their equivalence runs against the frozen RTL (`make mutant-equiv`) ended without an answer, so none is listed as equivalent (run 08). A one-cycle `rst_n` pulse while lane 1 resamples is the bench case to try next for the resampler's valid. The bars (85% and 70%) are met |
 | DRC coverage | the sign-off deck runs on a random sample of windows (89 of 442 in the base) |
-| Narrow scan wiring | the narrow revision keeps the base's chain order and carries 20% more signal wire than the base; the scan share of it was not measured |
 | SRAM views | typical-only abstract models, so SRAM timing and power are estimates |
+| Timing models | the hand-off models leave out the block's internal `-through` and `-to` exceptions, so they are slightly pessimistic on the crossings between `clk` and `hclk` |
+| Narrow setup margin | +9.2 ps at the slow corner, on the tile link's input budget |
+
+The narrow revision carries 19% more signal wire than the base. About half of the difference follows
+the scan chains, which keep the base's order, and a chain order of its own fails the `frozen` check
+(run 08), so the layout stays as it is.
 
 ## Layout of the repository
 
@@ -62,7 +68,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the list of open items (`signoff/pending`) |
 | `scripts/` | own checks (floorplan, layout, clocks, pins, views), the bump sites, the picture, the test runner |
-| `doc/` | specification, interface, integration notes and the design review |
+| `doc/` | specification, interface, integration notes, the release note and the design review |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Required tools
