@@ -86,7 +86,7 @@ Known limitations
 - Six mutants of the sign-off draw survive (lane 1's grant delay bit behind a clock-gate enable, a lost
   reset of a resampler valid, a Code 39 clock gate held open, the Code 39 candidate tile condition, the
   Code 128 ``have_last`` term and the I2of5 delay ``advance`` term). No bench case catches them, and their
-  equivalence runs against the frozen RTL ended without an answer, so none is listed as equivalent.
+  equivalence runs against the frozen RTL gave no proof (run 08), so none is listed as equivalent.
   The bars are met.
 - The narrow revision keeps the base's scan chain order, which the frozen check requires, and carries
   19% more signal wire than the base.

@@ -45,7 +45,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 | Item | State |
 |---|---|
-| Surviving mutants | 3 of 30 (lane 1's grant delay bit behind a clock-gate enable, a lost reset of a resampler valid, a Code 39 clock gate held open) and 3 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`) survive. No bench case catches them, and their equivalence runs against the frozen RTL (`make mutant-equiv`) ended without an answer, so none is listed as equivalent (run 08). A one-cycle `rst_n` pulse while lane 1 resamples is the bench case to try next for the resampler's valid. The bars (85% and 70%) are met |
+| Surviving mutants | 3 of 30 (lane 1's grant delay bit behind a clock-gate enable, a lost reset of a resampler valid, a Code 39 clock gate held open) and 3 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`) survive. No bench case catches them, and their equivalence runs against the frozen RTL (`make mutant-equiv`) gave no proof: the engine jobs ended without an answer, and the block jobs with free inputs either did too or found a difference under inputs that the engine may never give. None is listed as equivalent (run 08). A one-cycle `rst_n` pulse while lane 1 resamples is the bench case to try next for the resampler's valid. The bars (85% and 70%) are met |
 | DRC coverage | the sign-off deck runs on a random sample of windows (89 of 442 in the base) |
 | SRAM views | typical-only abstract models, so SRAM timing and power are estimates |
 | Timing models | the hand-off models leave out the block's internal `-through` and `-to` exceptions, so they are slightly pessimistic on the crossings between `clk` and `hclk` |
