@@ -67,6 +67,7 @@
     "files": [
       "tb/models/AO22x1_ASAP7_75t_L.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tests/models/ICGx4_ASAP7_75t_L.sv",
       "tb/models/INVx1_ASAP7_75t_L.sv",
       "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeram7_64x256.sv",

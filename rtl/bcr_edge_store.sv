@@ -7,6 +7,7 @@ module bcr_edge_store
   import bcr_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   rst,
   input  logic [LANES-1:0]       edge_write_valid,
   input  logic [LANES-1:0][7:0]  edge_write_address,
@@ -508,6 +509,7 @@ module bcr_edge_store
   for (genvar k = 0; k < 2; k++) begin : g_list
     bcr_sram_256x32 u_list (
       .clk        (clk),
+      .test_enable(scan_en),
       .enable     (list_enable[k]),
       .write      (list_write[k]),
       .address    (list_address[k]),

@@ -176,6 +176,7 @@ module bcr_engine
 
   bcr_tile_store u_tile_store (
     .clk              (clk),
+    .scan_en          (scan_en),
     .store_write      (store_write),
     .store_bank       (store_bank),
     .store_address    (store_address),
@@ -342,6 +343,7 @@ module bcr_engine
 
   bcr_edge_store u_edge_store (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst                (rst),
     .edge_write_valid   (edge_write_valid),
     .edge_write_address (edge_write_address),

@@ -1,10 +1,12 @@
-// Eight tile banks with their enable, address and read data registers placed beside each bank. The
+// Eight tile banks with their enable, address and read data registers placed beside each bank, and
+// each bank clocked through its wrapper's clock gate only in the cycles that access it. The
 // tile receiver's beat and the arbiter's read grant meet here: the beat is registered once more,
 // in one register shared by all banks, so that its data reaches the macros in the same cycle as
 // the registered bank address. Reads and writes never meet in one bank, because the sequencer
 // lets the receiver write only while no lane reads; the write takes the bank if they do.
 module bcr_tile_store (
   input  logic            clk,
+  input  logic            scan_en,
 
   // write port from the tile receiver
   input  logic            store_write,
@@ -43,12 +45,13 @@ module bcr_tile_store (
     end
 
     bcr_sram_256x64 u_bank (
-      .clk       (clk),
-      .enable    (enable_q),
-      .write     (write_q),
-      .address   (address_q),
-      .write_data(write_data_q),
-      .read_data (read_data)
+      .clk        (clk),
+      .test_enable(scan_en),
+      .enable     (enable_q),
+      .write      (write_q),
+      .address    (address_q),
+      .write_data (write_data_q),
+      .read_data  (read_data)
     );
 
     // bank output register
