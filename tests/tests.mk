@@ -41,6 +41,7 @@ test-units:
 	bash tests/unit/memory/run.sh
 	bash tests/unit/edges/run.sh
 	bash tests/unit/decode/run.sh
+	bash tests/unit/sram_gate/run.sh
 
 # Sign-off's function group on the RTL: the lock, design.json, the bench, its coverage and its mutants.
 # The verdict is PARTIAL (exit 0) when all of these pass or are pending, FAIL (exit 1) otherwise.
@@ -72,7 +73,7 @@ scan-leak-bad:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	    -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(SCAN_LEAK_JOBS) --Mdir $(SCAN_LEAK_DIR)/obj -o bench \
 	    --top-module bcr_engine_tb -Itb/models $(subst rtl/,$(SCAN_LEAK_DIR)/rtl/,$(RTL_FILES)) \
-	    $(wildcard tb/models/*.sv) tb/bcr_engine_tb.sv > $(SCAN_LEAK_DIR)/build.log 2>&1
+	    $(wildcard tb/models/*.sv) $(wildcard tests/models/*.sv) tb/bcr_engine_tb.sv > $(SCAN_LEAK_DIR)/build.log 2>&1
 	$(SCAN_LEAK_DIR)/obj/bench +test=workload +period_ns=1 > $(SCAN_LEAK_DIR)/run.log 2>&1 || true
 	grep '^BENCH' $(SCAN_LEAK_DIR)/run.log | tail -n 4
 	! grep -q '^BENCH PASS' $(SCAN_LEAK_DIR)/run.log

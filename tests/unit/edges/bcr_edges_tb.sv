@@ -156,6 +156,7 @@ module bcr_edges_tb;
 
   bcr_edge_store u_edge_store (
     .clk                 (clk),
+    .scan_en             (1'b0),
     .rst                 (rst),
     .edge_write_valid    (edge_write_valid),
     .edge_write_address  (edge_write_address),

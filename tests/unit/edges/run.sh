@@ -16,6 +16,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   "$repo/rtl/bcr_edge_store.sv" \
   "$repo/rtl/bcr_sram_256x32.sv" \
   "$repo/tb/models/fakeram7_256x32.sv" \
+  "$repo/tests/models/ICGx4_ASAP7_75t_L.sv" \
   "$repo/tests/unit/edges/bcr_edges_tb.sv" > "$out/build.log"
 
 "$out/obj/bcr_edges_tb" +vectors="$out" +gap=0 +stall=0

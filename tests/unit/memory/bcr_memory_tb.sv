@@ -61,6 +61,7 @@ module bcr_memory_tb;
 
   bcr_tile_store u_tile_store (
     .clk              (clk),
+    .scan_en          (1'b0),
     .store_write      (store_write),
     .store_bank       (store_bank),
     .store_address    (store_address),

@@ -20,6 +20,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-li
   "$repo/rtl/bcr_resampler.sv" \
   "$repo/rtl/bcr_lane_fetch.sv" \
   "$repo/tb/models/fakeram_256x64.sv" \
+  "$repo/tests/models/ICGx4_ASAP7_75t_L.sv" \
   "$repo/tests/unit/memory/bcr_memory_tb.sv" > "$out/build.log"
 
 # a pipe into tee would hide the bench's exit status, so the log is written first
