@@ -65,7 +65,7 @@ scan-sim-bad:
 XPROP_DIR    = build/xprop
 XPROP_RTL    = $(or $(RTL_FILES),rtl/bcr_pkg.sv $(filter-out rtl/bcr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 XPROP_MODELS = tb/models/AO22x1_ASAP7_75t_L.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/INVx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
-               tb/models/fakeram7_64x256.sv
+               tb/models/fakeram7_64x256.sv tests/models/ICGx4_ASAP7_75t_L.sv
 
 # Run the bench on RTL files $(1) in folder $(2), as one shell command
 xprop_run = echo "xprop: $(2)" && rm -rf $(2) && mkdir -p $(2) && \
