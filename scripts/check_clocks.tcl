@@ -1,6 +1,14 @@
-# Clock insertion delay and skew of a final layout at one corner, and the spread of its port registers.
+# Clock insertion delay and skew of a final layout at one corner, the spread of its port registers, and
+# the clock of each SRAM against the registers around it.
 # A clock's arrival at a pin is taken midway between its early and late arrival, which with the SDC's
 # symmetric derates is close to the arrival without them.
+#
+# An SRAM clock gate drives a single pin, and the tree builder does not balance such a pin, so the macro
+# could see its clock a gate delay after the registers that write it. Its inputs would then need hold
+# buffers and its read data would lose the same time in setup. The flow taps every gate from the register
+# tree, and the check holds the clock pin to within the tree's skew bound of its registers' mean.
+# A weak gate can also slow the clock edge at the macro beyond the transitions that the SRAM Liberty
+# characterizes for its clock pin, which is worst at the slow corner, so the check compares it with that figure.
 
 set misses {}
 set lines {}
@@ -14,6 +22,9 @@ set interfaces {
     clk  {{result stream, east} {res_*}}
     hclk {{AHB, south} {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq}}
 }
+
+# Skew bound of the clock tree builder (-max_skew in flow/config.mk)
+set sram_skew_bound 25
 
 proc picoseconds {value} { expr {$value * [sta::unit_scale time] * 1e12} }
 
@@ -74,7 +85,9 @@ proc check_all {} {
 
     set macros {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} { dict set macros [get_full_name [get_cells [$inst getName]]] 1 }
+        if {![[$inst getMaster] isBlock]} continue
+        set cell [get_cells [$inst getName]]
+        dict set macros [get_full_name $cell] $cell
     }
 
     foreach name {clk hclk} {
@@ -89,10 +102,12 @@ proc check_all {} {
             set cell [get_full_name [$pin instance]]
             if {[dict exists $macros $cell]} {
                 dict set srams $cell [arrival $pin]
+                dict set ::sram_clock_pins $cell [list $name $pin]
             } else {
                 dict set registers $cell [arrival $pin]
             }
         }
+        dict set ::clock_registers $name $registers
         if {![dict size $registers]} { miss "$name reaches no register"; continue }
 
         set times [dict values $registers]
@@ -105,6 +120,8 @@ proc check_all {} {
 
         port_registers $name $registers
     }
+
+    sram_clocks $macros
 }
 
 # Registers that capture an input port or launch an output port, through combinational logic alone.
@@ -148,6 +165,163 @@ proc port_registers {name registers} {
         }
         note [format "%s: %s, %d port registers, largest deviation %.1f ps at %s" $name $label [dict size $found] $worst $where]
     }
+}
+
+# Each SRAM clock pin against the registers of its clock that feed the macro's inputs or capture its
+# read data, through combinational logic and buffers
+set sram_clock_pins {}
+set clock_registers {}
+set sram_hold_buffers {}
+
+proc sram_clocks {macros} {
+    note [format "SRAMs: %d, clock pins within %.1f ps of their registers' mean" [dict size $macros] $::sram_skew_bound]
+    set limits {}
+    foreach name [lsort [dict keys $macros]] {
+        set cell [dict get $macros $name]
+        set inputs {}
+        set outputs {}
+        foreach pin [get_pins -of_objects $cell] {
+            set port [get_property $pin lib_pin_name]
+            if {[regexp {^(ce_in|we_in|addr_in|wd_in)} $port]} {
+                lappend inputs $pin
+            } elseif {[regexp {^rd_out} $port]} {
+                lappend outputs $pin
+            }
+        }
+        set holds [input_hold_buffers $inputs]
+
+        if {![dict exists $::sram_clock_pins $name]} {
+            note "$name: no clock, $holds input hold buffers"
+            miss "$name has no clock arrival"
+            continue
+        }
+        lassign [dict get $::sram_clock_pins $name] clock pin
+        set time [arrival $pin]
+        set slew [picoseconds [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]]
+
+        set master [get_property $cell ref_name]
+        if {![dict exists $limits $master]} {
+            if {[catch {clock_slew_limit $cell [get_property $pin lib_pin_name]} limit]} {
+                miss "could not read the clock transition limit of $master: $limit"
+                set limit {}
+            } else {
+                note [format "%s: clock transition characterized up to %.1f ps" $master $limit]
+            }
+            dict set limits $master $limit
+        }
+        set limit [dict get $limits $master]
+
+        set registers [dict get $::clock_registers $clock]
+        set feeding {}
+        set capturing {}
+        if {[llength $inputs]} { set feeding [register_cells $registers [get_fanin -to $inputs -startpoints_only -flat]] }
+        if {[llength $outputs]} { set capturing [register_cells $registers [get_fanout -from $outputs -endpoints_only -flat]] }
+        set found [dict merge $feeding $capturing]
+        if {![dict size $found]} {
+            note [format "%s: clock %.1f ps, transition %.1f ps, no registers, %d input hold buffers" $name $time $slew $holds]
+            miss "$name has no registers of $clock on its inputs or read data"
+        } else {
+            set times [dict values $found]
+            set center [mean $times]
+            set offset [expr {$time - $center}]
+            note [format "%s: clock %.1f ps, transition %.1f ps, %d registers (%d in, %d out) at %.1f to %.1f ps, mean %.1f ps, offset %.1f ps, %d input hold buffers" \
+                      $name $time $slew [dict size $found] [dict size $feeding] [dict size $capturing] \
+                      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $center $offset $holds]
+            if {abs($offset) > $::sram_skew_bound} {
+                miss [format "%s clock pin %.1f ps from its registers' mean" $name $offset]
+            }
+        }
+        if {$limit ne "" && $slew > $limit} {
+            miss [format "%s clock transition %.1f ps, characterized up to %.1f ps" $name $slew $limit]
+        }
+    }
+    # Tile banks share their write data, so a buffer may count for two macros above but once here
+    note "SRAM input hold buffers: [dict size $::sram_hold_buffers]"
+}
+
+# Registers among the given pins, with their clock arrivals
+proc register_cells {registers pins} {
+    set found {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        set cell [get_full_name [$pin instance]]
+        if {[dict exists $registers $cell]} { dict set found $cell [dict get $registers $cell] }
+    }
+    return $found
+}
+
+# Hold buffers of repair_timing on the buffer chains that drive the given pins
+proc input_hold_buffers {pins} {
+    set found {}
+    foreach pin $pins {
+        set seen {}
+        while {[set driver [driver_of $pin]] ne ""} {
+            set cell [$driver instance]
+            set name [get_full_name $cell]
+            if {![get_property $cell is_buffer] || [dict exists $seen $name]} break
+            dict set seen $name 1
+            if {[string match hold* $name]} { dict set found $name 1 }
+            set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+        }
+    }
+    set ::sram_hold_buffers [dict merge $::sram_hold_buffers $found]
+    return [dict size $found]
+}
+
+proc driver_of {pin} {
+    # An unconnected pin gives the name NULL rather than an empty list
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || $net eq "NULL"} { return "" }
+    foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] eq "output"} { return $other }
+    }
+    return ""
+}
+
+# The largest clock transition that the SRAM Liberty characterizes, in ps: the clock pin's max_transition
+# or the top of the transition axis of its tables, whichever is lower. OpenSTA gives Tcl no access to
+# either, so the pin's group is read from the file that the timer loaded for the macro.
+proc clock_slew_limit {cell port} {
+    set library_cell [get_property $cell liberty_cell]
+    set file [get_property [get_property $library_cell library] filename]
+    set channel [open $file]
+    if {[string match *.gz $file]} { zlib push gunzip $channel }
+    set text [read $channel]
+    close $channel
+    regsub -all {/\*.*?\*/} $text {} text
+
+    if {![regexp {time_unit\s*:\s*"?(1|10|100)(ps|ns)"?} $text -> count unit]} { error "no time_unit in $file" }
+    set scale [expr {$count * ($unit eq "ns" ? 1000.0 : 1.0)}]
+    set group [liberty_group [liberty_group $text cell [get_name $library_cell]] pin $port]
+
+    set bounds {}
+    if {[regexp {max_transition\s*:\s*([-+0-9.eE]+)} $group -> value]} { lappend bounds $value }
+    set axis {}
+    foreach {-> values} [regexp -all -inline {index_1\s*\(\s*"([^"]*)"} $group] {
+        lappend axis {*}[regexp -all -inline {[-+0-9.eE]+} $values]
+    }
+    if {[llength $axis]} { lappend bounds [tcl::mathfunc::max {*}$axis] }
+    if {![llength $bounds]} { error "pin $port of [get_name $library_cell] in $file has no max_transition and no tables" }
+    foreach value $bounds {
+        if {![string is double -strict $value] || $value <= 0} { error "unreadable transition $value for pin $port in $file" }
+    }
+    expr {[tcl::mathfunc::min {*}$bounds] * $scale}
+}
+
+# Body of the Liberty group "kind (name) { ... }" within text
+proc liberty_group {text kind name} {
+    regsub -all {\W} $name {\\&} pattern
+    if {![regexp -indices "\\m$kind\\s*\\(\\s*\"?$pattern\"?\\s*\\)\\s*\\x7b" $text match]} { error "no group $kind ($name)" }
+    set depth 0
+    foreach brace [regexp -all -inline -indices -start [lindex $match 1] {[{}]} $text] {
+        set at [lindex $brace 0]
+        if {[string index $text $at] eq "\{"} {
+            incr depth
+        } elseif {[incr depth -1] == 0} {
+            return [string range $text [lindex $match 1] $at]
+        }
+    }
+    error "group $kind ($name) is not closed"
 }
 
 if {[catch check_all message]} { miss "the check could not run: $message" }

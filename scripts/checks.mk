@@ -1,5 +1,5 @@
 # Checks of a final layout: utilization, SLVT share, M1 use and pin layers, and the clock insertion
-# delay and skew at both corners
+# delay and skew and the SRAM clocks at both corners
 
 .PHONY: check-layout check-layout-bad
 
@@ -47,6 +47,8 @@ fi;
 endef
 
 BAD_CLOCKS = LAYOUT_DEF=$(LAYOUT_BAD)/clocks.def LAYOUT_SPEF=estimate LAYOUT_CORNER=slow
+SRAM_LATE  = LAYOUT_DEF=$(LAYOUT_BAD)/clocks_sram_late.def LAYOUT_SPEF=estimate LAYOUT_CORNER=slow
+SRAM_SLEW  = LAYOUT_DEF=$(LAYOUT_BAD)/clocks_sram_slew.def LAYOUT_SPEF=estimate LAYOUT_CORNER=slow
 
 check-layout-bad:
 	@mkdir -p $(BAD_DIR); failed=0; \
@@ -57,4 +59,7 @@ check-layout-bad:
 	$(call expect_miss,pin_layer,check_layout,LAYOUT_DEF=$(LAYOUT_BAD)/pin_layer.def LAYOUT_UTILIZATION=50,MISS port hsel has a pin on M2,1) \
 	$(call expect_miss,clocks_ideal,check_clocks,$(BAD_CLOCKS) LAYOUT_SDC=$(LAYOUT_BAD)/clocks_ideal.sdc,MISS clk is not propagated,2) \
 	$(call expect_miss,clocks_cut,check_clocks,$(BAD_CLOCKS) LAYOUT_SDC=$(LAYOUT_BAD)/clocks_cut.sdc,MISS hclk reaches no register,1) \
+	$(call expect_miss,sram_late,check_clocks,$(SRAM_LATE) LAYOUT_SDC=$(LAYOUT_BAD)/clocks.sdc,MISS u_ram clock pin,1) \
+	$(call expect_miss,sram_slew,check_clocks,$(SRAM_SLEW) LAYOUT_SDC=$(LAYOUT_BAD)/clocks.sdc,MISS u_ram clock transition,1) \
+	$(call expect_miss,sram_cut,check_clocks,$(SRAM_LATE) LAYOUT_SDC=$(LAYOUT_BAD)/clocks_sram_cut.sdc,MISS u_ram has no clock arrival,1) \
 	test $$failed -eq 0
