@@ -1,6 +1,7 @@
 # After the clock tree: SRAM clocks, timing repair at both corners and in both modes
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Leaf nets of the tree under a clock net, through its buffers: those that reach register clock pins
 proc register_leaves {root} {
@@ -33,55 +34,170 @@ proc driver_of {net} {
     return NULL
 }
 
-# Each SRAM clock pin gets a buffer of its own beside it, a sibling of the nearest leaf buffer, so
-# it is clocked with the registers. The pin's 25 fF on a leaf net would delay it and that leaf.
-set dbu [$block getDbUnitsPerMicron]
-set index 0
-foreach entry $::sram_clocks {
-    lassign $entry inst root
-    set clock_pin [$inst findITerm clk]
-    lassign [center_of [$clock_pin getBBox]] pin_x pin_y
+# Nearest leaf buffer of a tree to a point, NULL if the tree has none
+proc nearest_leaf_buffer {root x y} {
     set nearest NULL
     set best_distance 0
     foreach net [register_leaves $root] {
         set driver [driver_of $net]
         if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-        lassign [center_of [[$driver getInst] getBBox]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        lassign [center_of [[$driver getInst] getBBox]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$nearest eq "NULL" || $distance < $best_distance} {
             set best_distance $distance
             set nearest [$driver getInst]
         }
     }
+    list $nearest $best_distance
+}
+
+# Where a cell goes beside an SRAM clock pin: to the side of the pin away from the macro
+proc beside_pin {cell inst clock_pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [center_of [$clock_pin getBBox]] pin_x pin_y
+    set side [expr {$pin_x > [[$inst getBBox] xCenter] ? 3 : -4}]
+    $cell setLocation [expr {$pin_x + $side * $dbu}] $pin_y
+    $cell setPlacementStatus PLACED
+}
+
+# Nets of the tree from which a clock pin can be tapped: the input of the leaf buffer nearest to it,
+# then the input of each buffer further up, at most three levels
+proc tap_levels {leaf} {
+    set levels {}
+    set buffer $leaf
+    while {[llength $levels] < 3 && $buffer ne "NULL"} {
+        set net [[$buffer findITerm A] getNet]
+        lappend levels $net
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set buffer [$driver getInst]
+    }
+    return $levels
+}
+
+# Clock arrival in ps at a pin, late, at the worst corner
+proc arrival_ps {pin} { expr {[get_property $pin arrival_max_rise] * [sta::unit_scale time] * 1e12} }
+
+# Clock pins of the registers that feed the macro's inputs or capture its read data
+proc macro_registers {name} {
+    set clock_pins {}
+    set inputs [get_pins -quiet "$name/ce_in $name/we_in $name/addr_in* $name/wd_in*"]
+    set outputs [get_pins -quiet "$name/rd_out*"]
+    set ends [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]]
+    foreach pin $ends {
+        if {[get_property $pin is_port]} continue
+        set cell [$pin instance]
+        if {![regexp {^(DFF|SDF)} [get_property [get_property $cell liberty_cell] name]]} continue
+        dict set clock_pins [get_full_name $cell] [get_pins "[get_full_name $cell]/CLK"]
+    }
+    dict values $clock_pins
+}
+
+# Late clock arrival of the macro's clock pin less the mean of its registers', in ps
+proc sram_offset {name registers} {
+    set total 0.0
+    foreach pin $registers { set total [expr {$total + [arrival_ps $pin]}] }
+    expr {[arrival_ps [get_pins $name/clk]] - $total / [llength $registers]}
+}
+
+# Every SRAM clock is driven by a cell of its own beside the macro's clock pin: the clock gate of a
+# tile bank or an edge list, and for the vote SRAM, on the vote unit's gated clock, a new buffer of the
+# leaf buffers' size. The cell's clock input is tapped from the tree at the input of the leaf buffer
+# nearest to the pin or of a buffer one or two levels further up, each level a buffer delay earlier.
+# The level is chosen by the macro's clock against the mean clock arrival of the registers that feed
+# and read it: the earliest level within 25 ps before and 20 ps after that mean, or failing that the
+# closest. Early is preferred because every picosecond that the macro's clock comes before its input
+# registers' is one less of hold to buffer at its inputs, while its inputs' setup has most of a cycle.
+# The bounds keep the macro within the tree's skew (-max_skew 25) once routed; routed clock pins
+# came 3 to 5 ps later against their registers than estimated here.
+set taps {}
+foreach entry $::sram_gates {
+    lassign $entry inst gate root
+    lappend taps [list $inst $gate [$gate findITerm CLK] $root]
+}
+set index 0
+foreach entry $::sram_clocks {
+    lassign $entry inst root
+    set clock_pin [$inst findITerm clk]
+    lassign [nearest_leaf_buffer $root {*}[center_of [$clock_pin getBBox]]] nearest distance
     if {$nearest eq "NULL"} {
         $clock_pin connect $root
         puts "Clock tree: [$inst getName] back on [$root getName], which has no buffers"
         continue
     }
     set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$index"]
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     set net [odb::dbNet_create $block "clknet_sram_$index"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
-    set side [expr {$pin_x > [[$inst getBBox] xCenter] ? 3 : -4}]
-    $buffer setLocation [expr {$pin_x + $side * $dbu}] $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "Clock tree: %s beside %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$best_distance / double($dbu)}]]
+    lappend taps [list $inst $buffer [$buffer findITerm A] $root]
     incr index
+}
+
+set chosen {}
+foreach entry $taps {
+    lassign $entry inst cell input root
+    set clock_pin [$inst findITerm clk]
+    lassign [nearest_leaf_buffer $root {*}[center_of [$clock_pin getBBox]]] nearest distance
+    if {$nearest eq "NULL"} {
+        $input connect $root
+        puts "Clock tree: [$cell getName] back on [$root getName], which has no buffers"
+        continue
+    }
+    set levels [tap_levels $nearest]
+    $input connect [lindex $levels 0]
+    beside_pin $cell $inst $clock_pin
+    lappend chosen [list $inst $cell $input $levels]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+estimate_parasitics -placement
+foreach entry $chosen {
+    lassign $entry inst cell input levels
+    set name [get_full_name [get_cells [$inst getName]]]
+    set registers [macro_registers $name]
+    if {![llength $registers]} { error "no registers found around $name" }
+    set offsets {}
+    foreach net $levels {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        lappend offsets [sram_offset $name $registers]
+    }
+    set best ""
+    for {set level 0} {$level < [llength $offsets]} {incr level} {
+        set offset [lindex $offsets $level]
+        if {$offset >= -25.0 && $offset <= 20.0 && ($best eq "" || $offset < [lindex $offsets $best])} { set best $level }
+    }
+    if {$best eq ""} {
+        set best 0
+        for {set level 1} {$level < [llength $offsets]} {incr level} {
+            if {abs([lindex $offsets $level]) < abs([lindex $offsets $best])} { set best $level }
+        }
+    }
+    $input disconnect
+    $input connect [lindex $levels $best]
+    puts [format "Clock tree: %s tapped %d levels above its leaf on %s, %d registers, macro clock %s ps from their mean" \
+              [$cell getName] $best [[lindex $levels $best] getName] [llength $registers] \
+              [join [lmap offset $offsets { format %+.1f $offset }] " / "]]
 }
 global_connect
 
 # Port delays now count from the built tree
-set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
+source flow/link_inputs.tcl
+hold_link_input_nets
+credit_link_input_hold
 repair_timing_helper
 
 # Scan shift: hold on the chains, which function mode never times
 read_sdc $::env(SHIFT_SDC_FILE)
+credit_link_input_hold
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 read_sdc $::env(FUNC_SDC_FILE)
+free_link_input_nets
 
 detailed_placement
 check_placement -verbose
