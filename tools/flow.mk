@@ -84,11 +84,11 @@ $(RESIZED_ODB): $(PLACED_DEF) flow/scan_buffers.tcl
 	rm -f $(ORFS_RESULTS)/3_4_place_resized.odb
 	$(ORFS_MAKE) $@
 
-$(CTS_ODB): $(RESIZED_ODB) flow/cts_prepare.tcl flow/cts_repair.tcl flow/timing_report.tcl
+$(CTS_ODB): $(RESIZED_ODB) flow/cts_prepare.tcl flow/cts_repair.tcl flow/link_inputs.tcl flow/timing_report.tcl
 	rm -f $(ORFS_RESULTS)/4_1_cts.odb
 	$(ORFS_MAKE) $@
 
-$(GRT_ODB): $(CTS_ODB) flow/route_repair.tcl
+$(GRT_ODB): $(CTS_ODB) flow/route_repair.tcl flow/link_inputs.tcl
 	rm -f $@
 	$(ORFS_MAKE) $@
 
