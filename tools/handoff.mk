@@ -1,7 +1,7 @@
 # Hand-off views of a revision, from its final layout
 
 REVISION        ?= base
-RELEASE         ?= 1.0
+RELEASE         ?= 1.1
 ifneq ($(words $(RELEASE)),1)
 $(error RELEASE is one word, such as 1.0, not '$(RELEASE)')
 endif
