@@ -79,11 +79,11 @@ export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts_repair.tcl
 
-# The narrow revision is the base's netlist, so its timing repair may size and buffer but not rebuild
-# logic cones or swap pins, which would leave it a different netlist than the base's
-SKIP_PIN_SWAP_base   = 0
-SKIP_PIN_SWAP_narrow = 1
-export SKIP_PIN_SWAP = $(SKIP_PIN_SWAP_$(REVISION))
+# Both revisions keep the synthesized logic: timing repair sizes and buffers, and neither swaps pins
+# nor rebuilds cones of logic, so that the narrow revision's logic is the base's (its frozen check).
+# A rebuild that the base's repair kept at the clock tree once left the narrow revision 1,078 cones
+# apart from it.
+export SKIP_PIN_SWAP = 1
 
 # Routing and finish
 export POST_GLOBAL_ROUTE_TCL = flow/route_repair.tcl
