@@ -55,6 +55,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = flow/spares.tcl
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 
 # The narrow revision stitches its scan chains in the order that the base revision wrote
