@@ -47,7 +47,7 @@ ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
                -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 PLACED_DEF   = $(ORFS_RESULTS)/3_3_place_gp.def
 PLACED_NETLIST = $(ORFS_RESULTS)/3_3_place_gp.v
-FLOW_SCRIPTS = $(addprefix flow/,floorplan.tcl pdn.tcl pins.tcl place_checks.tcl scan_stitch.tcl scan_swap.tcl \
+FLOW_SCRIPTS = $(addprefix flow/,floorplan.tcl pdn.tcl pins.tcl place_checks.tcl scan_stitch.tcl scan_swap.tcl spares.tcl \
                    tapcell.tcl config.mk) constraints/bcr_engine_shift.sdc
 
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
