@@ -117,3 +117,57 @@ Second review
      - ``rst_n`` is synchronized on assertion as well as release. The output flops clear on the first
        synchronized edge and the rest of the core one clock later.
      - ``+test=core_reset`` checks that both outputs only change at a ``clk`` edge.
+
+Release 1.1 review
+------------------
+
+The release 1.1 change, a clock gate in front of each tile bank and edge list, was reviewed before its
+RTL was written. Three faults were found, none high; the change as built follows each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-9
+     - Each new gate drives one load, the macro's clock pin, and the clock-tree tool skips a net with one
+       load, so the macro would be clocked one gate delay after the registers that feed it: with ICGx1
+       into 25 fF, 144 ps at the slow corner and 67 ps at the fast one. The bank channel's address
+       register would then need about 125 ps of hold at the SRAM instead of 58 ps, some 1,900 hold
+       buffers, and the read data would leave the macro later.
+     - medium
+     - A stronger gate (DR-10), and the clock script (``flow/cts_prepare.tcl``,
+       ``flow/cts_repair.tcl``) sets each gate's clock input aside before the tree is built, then taps
+       it at the input of the leaf buffer nearest to the macro or one or two levels further up, at the
+       earliest level that puts the macro's clock within 25 ps before and 20 ps after the mean arrival
+       of the registers that feed and read it. The hold buffers at the SRAM inputs stay in the bank
+       channels.
+     - The own clock check (``make check-layout``) reports every SRAM clock pin's arrival and transition
+       beside its registers' at both corners and misses one more than 25 ps from their mean
+       (``make check-layout-bad``, case ``sram_late``); sign-off slack at both corners. Run 10 gives the
+       figures and the count of SRAM input hold buffers against release 1.0.
+   * - DR-10
+     - ICGx1 into the macro's 25 fF gives a 291 ps rising transition at the slow corner, beyond the
+       227 ps up to which the SRAM Liberty characterizes its clock pin, and neither the clock-tree tool
+       nor the resizer repairs it.
+     - medium
+     - ``ICGx4_ASAP7_75t_L`` in both wrappers (``bcr_sram_256x64``, ``bcr_sram_256x32``).
+     - The own clock check misses a transition above the SRAM Liberty's range at the macro clock pin
+       (``make check-layout-bad``, case ``sram_slew``, an ICGx1 into the pin); the sign-off electrical and
+       clocks checks. Run 10 gives the transitions.
+   * - DR-11
+     - The gate enable and ``ce_in`` carry the same signal. A fault that ties the gate enable or
+       ``ce_in`` to 1 changes no output, because the macro either sees no edge or sees an edge with
+       ``ce_in`` at 0 and holds ``rd_out``. The block's bench cannot catch it, and the bench is locked
+       for this release.
+     - medium
+     - None in the design. A unit bench of each wrapper counts the macro's clock pulses and accesses
+       against its enabled cycles, and a surviving mutant of this kind in the sign-off draw is listed
+       with this reason.
+     - ``tests/unit/sram_gate`` (in ``make test-units``), run on both wrappers and on copies of each
+       with the gate enable tied to 1 and with ``ce_in`` tied to 1: all four copies fail, on the pulse
+       count and on the access count.
