@@ -1,35 +1,35 @@
 name,figure,value
 bcr_engine,bench_lines_per_lane,5
 bcr_engine,bench_scan_cycles,1973
-bcr_engine,cell_area_um2,12471
+bcr_engine,cell_area_um2,12428.7
 bcr_engine,core_area_um2,40808.8
 bcr_engine,cycles_per_lane_line,394.6
 bcr_engine,die_area_um2,41710.9
 bcr_engine,excepted_endpoints,2430
 bcr_engine,exceptions,18
-bcr_engine,hold_slack_ns,0.009991
+bcr_engine,hold_slack_ns,0.0111
 bcr_engine,max_delays_ns,1
 bcr_engine,multicycles,3
 bcr_engine,period_ns,1
-bcr_engine,power_mw,32.5977
-bcr_engine,setup_slack_ns,0.037225
+bcr_engine,power_mw,32.4876
+bcr_engine,setup_slack_ns,0.049433
 bcr_engine,synth_cells,56174
 bcr_engine,timed_endpoints,72554
-bcr_engine,wire_length_um,394844
+bcr_engine,wire_length_um,395439
 bcr_engine_narrow,bench_lines_per_lane,5
 bcr_engine_narrow,bench_scan_cycles,1973
-bcr_engine_narrow,cell_area_um2,12321.7
+bcr_engine_narrow,cell_area_um2,12345.8
 bcr_engine_narrow,core_area_um2,36430.3
 bcr_engine_narrow,cycles_per_lane_line,394.6
 bcr_engine_narrow,die_area_um2,37273
 bcr_engine_narrow,excepted_endpoints,2430
 bcr_engine_narrow,exceptions,18
-bcr_engine_narrow,hold_slack_ns,0.008941
+bcr_engine_narrow,hold_slack_ns,0.01189
 bcr_engine_narrow,max_delays_ns,1
 bcr_engine_narrow,multicycles,3
 bcr_engine_narrow,period_ns,1
-bcr_engine_narrow,power_mw,32.681
-bcr_engine_narrow,setup_slack_ns,0.032046
+bcr_engine_narrow,power_mw,32.6654
+bcr_engine_narrow,setup_slack_ns,0.061883
 bcr_engine_narrow,synth_cells,56174
 bcr_engine_narrow,timed_endpoints,72554
-bcr_engine_narrow,wire_length_um,479237
+bcr_engine_narrow,wire_length_um,462818
