@@ -148,8 +148,8 @@ RTL was written. Three faults were found, none high; the change as built follows
        channels.
      - The own clock check (``make check-layout``) reports every SRAM clock pin's arrival and transition
        beside its registers' at both corners and misses one more than 25 ps from their mean
-       (``make check-layout-bad``, case ``sram_late``); sign-off slack at both corners. Run 10 gives the
-       figures and the count of SRAM input hold buffers against release 1.0.
+       (``make check-layout-bad``, case ``sram_late``); sign-off slack at both corners. Runs 10 and 12
+       give the figures and the count of SRAM input hold buffers against release 1.0.
    * - DR-10
      - ICGx1 into the macro's 25 fF gives a 291 ps rising transition at the slow corner, beyond the
        227 ps up to which the SRAM Liberty characterizes its clock pin, and neither the clock-tree tool
@@ -158,7 +158,7 @@ RTL was written. Three faults were found, none high; the change as built follows
      - ``ICGx4_ASAP7_75t_L`` in both wrappers (``bcr_sram_256x64``, ``bcr_sram_256x32``).
      - The own clock check misses a transition above the SRAM Liberty's range at the macro clock pin
        (``make check-layout-bad``, case ``sram_slew``, an ICGx1 into the pin); the sign-off electrical and
-       clocks checks. Run 10 gives the transitions.
+       clocks checks. Runs 10 and 12 give the transitions.
    * - DR-11
      - The gate enable and ``ce_in`` carry the same signal. A fault that ties the gate enable or
        ``ce_in`` to 1 changes no output, because the macro either sees no edge or sees an edge with

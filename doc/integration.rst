@@ -64,18 +64,22 @@ tree must therefore clock the localizer's, the result consumer's and the AHB mas
 block's clock pin plus the insertion delay below, within its own skew budget. The port registers of each
 interface lie within 12 ps of that mean in both revisions.
 
-========  =======  ===================  ===================  ===================  ===================
-Revision  Corner   ``clk`` port regs    ``clk`` all regs     ``hclk`` port regs   ``hclk`` all regs
-========  =======  ===================  ===================  ===================  ===================
-base      slow     283.3 ps             283.8 ps, skew 25.7  126.9 ps             127.2 ps, skew 3.2
-base      fast     165.3 ps             164.6 ps, skew 19.1  73.7 ps              73.8 ps, skew 3.3
-narrow    slow     290.2 ps             292.7 ps, skew 35.3  120.3 ps             120.3 ps, skew 3.9
-narrow    fast     168.7 ps             168.8 ps             69.6 ps              69.6 ps
-========  =======  ===================  ===================  ===================  ===================
+Release 1.1 changes these figures: its tree is built for a new netlist, so the SoC's balance of the
+block's clock pin must follow the table of the release it takes.
+
+========  ======  =================  ===================  ==================  ==================
+Revision  Corner  ``clk`` port regs  ``clk`` all regs     ``hclk`` port regs  ``hclk`` all regs
+========  ======  =================  ===================  ==================  ==================
+base      slow    300.1 ps           300.1 ps, skew 33.8  124.9 ps            124.9 ps, skew 3.4
+base      fast    174.4 ps           172.8 ps, skew 22.6  72.6 ps             72.7 ps, skew 3.9
+narrow    slow    289.3 ps           288.5 ps, skew 24.6  117.9 ps            117.9 ps, skew 4.8
+narrow    fast    168.2 ps           166.3 ps, skew 16.9  68.4 ps             68.5 ps, skew 4.1
+========  ======  =================  ===================  ==================  ==================
 
 The figures are mean arrivals after the clock pin, from ``make check-layout`` on the final layouts of
-run 07, which the release layouts repeat exactly. The SDCs of the hand-off refer each budget to a
-register near that mean, and the timing models carry the same delays.
+release 1.1 (run 12). Release 1.0's were 283.3 ps (base) and 290.2 ps (narrow) at the ``clk`` port
+registers at the slow corner (run 07, which its release layouts repeat exactly). The SDCs of the
+hand-off refer each budget to a register near that mean, and the timing models carry the same delays.
 
 ``rst_n`` may be asserted at any time. The block synchronizes both its assertion and its release, so the
 localizer and the result consumer see ``tile_ready`` and ``res_valid`` fall at a ``clk`` edge, never in
@@ -107,27 +111,49 @@ the base lies inside the narrow outline, so both revisions are fed at the same p
 block is 3% of the supply per rail.
 
 The 3% is the specification's limit for the whole path from the bumps to the cells, and the drops of
-the two levels add. The block takes up to 2.60% of VDD and 1.89% of VSS (narrow revision, run 07; the
-base takes 2.57% and 1.88%), so the SoC's own grid, from the package to the bump sites above, must drop
-less than 0.40% of the supply on VDD and 1.11% on VSS at the block's 56.5 mW. A bump map with other sites
-or a wider pitch needs a new analysis of the block.
+the two levels add. The SoC's own grid, from the package to the bump sites above, may drop the rest:
+
+=======  ========  ==============  =============  ==============  ==============
+Release  Revision  Workload power  Block drop     SoC share, VDD  SoC share, VSS
+                                   VDD / VSS
+=======  ========  ==============  =============  ==============  ==============
+1.0      base      56.3 mW         2.57% / 1.88%  0.43%           1.12%
+1.0      narrow    56.5 mW         2.60% / 1.89%  0.40%           1.11%
+1.1      base      32.5 mW         1.49% / 1.01%  1.51%           1.99%
+1.1      narrow    32.7 mW         1.55% / 1.12%  1.45%           1.88%
+=======  ========  ==============  =============  ==============  ==============
+
+Both revisions sit on the same bump sites, so with release 1.1 the SoC's grid may drop at most 1.45%
+of the supply on VDD and 1.88% on VSS up to the bumps, against 0.40% and 1.11% with release 1.0. The
+figures are the sign-off command's static analysis in runs 07 (release 1.0) and 12 (release 1.1). A bump
+map with other sites or a wider pitch needs a new analysis of the block.
 
 The SRAM power in the analysis is an estimate on abstract models: 1.5 mW for each tile bank and 1.0 mW for
-each other macro.
+each other macro, 15 mW of release 1.1's 32.5 mW, on top of what the SRAM Liberty gives.
+
+Spare cells
+-----------
+
+Release 1.1 carries 144 groups of spare cells for metal-only changes, the same in both revisions, fixed
+on a grid over the core clear of the macros (``flow/spares.tcl``). Each group is ``spare_N_tie``
+(``TIELOx1``, its output on net ``spare_N_low``) and eight gates whose inputs that net holds at 0 and
+whose outputs are open: ``spare_N_INVx4``, ``spare_N_INVx2``, ``spare_N_NAND2x2``, ``spare_N_NOR2x2``,
+``spare_N_AOI22x1``, ``spare_N_OAI22x1``, ``spare_N_AO22x2`` and ``spare_N_BUFx4``, all of the L threshold
+and marked dont_touch. There is no spare flip-flop.
 
 Hand-off views
 --------------
 
 ``make REVISION=base handoff`` (or ``narrow``) collects the views of a revision in
 ``build/handoff/REVISION/``, and ``make check-views`` checks them. Every file is named for the revision and
-the release, which the make variable ``RELEASE`` sets (1.0 by default), so the base views of release 1.0
-are ``bcr_engine_base_1.0.*``. Each view carries the same words, ``bcr_engine base release 1.0``, in its
+the release, which the make variable ``RELEASE`` sets (1.1 by default), so the base views of release 1.1
+are ``bcr_engine_base_1.1.*``. Each view carries the same words, ``bcr_engine base release 1.1``, in its
 header as well: in the first comment line of the LEF, the SDCs and the east pin list, in a ``//`` line on
 top of the netlist and the SPEF, in the ``comment`` attribute of each Liberty library, and as the GDS
 library name. The cell is ``bcr_engine`` in every view, whatever the revision.
 
 In the table, ``NAME`` stands for ``bcr_engine_REVISION_RELEASE``. Each file is its own make target (for
-example ``make build/handoff/base/bcr_engine_base_1.0.lef``), built by the script named in the table, all
+example ``make build/handoff/base/bcr_engine_base_1.1.lef``), built by the script named in the table, all
 of which are in ``flow/``.
 
 ============  ==========================  ==========================  =====================================================

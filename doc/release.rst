@@ -1,5 +1,122 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of ``bcr_engine`` is the block's first power recovery. It gates the clocks of the eight tile
+banks and the two edge lists, which took ``clk`` in every cycle, and so brings the workload power from
+56.3 mW to 32.5 mW and the static drop from 2.57% to 1.49% of VDD in the base. Both revisions are laid
+out again from one new netlist, synthesized from the RTL frozen at commit ``c9d95e6``, with the same
+outlines, macro places and pins as release 1.0, and every target of release 1.0 still holds.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **SRAM clock gates** (``c9d95e6``). In release 1.0 the ten macros' clock pins drew 26.9 mW of the
+  SRAM Liberty's 28.5 mW (2.69 pJ a cycle whether ``ce_in`` was 1 or not), while the workload enables a
+  bank in 11 to 12% of its cycles and an edge list in 10% (sign-off ``power`` of run 09). Each wrapper
+  (``bcr_sram_256x64``, ``bcr_sram_256x32``) now clocks its macro through an ``ICGx4_ASAP7_75t_L``,
+  enabled by the wrapper's registered enable, with ``scan_en`` as test enable. The macro samples
+  ``ce_in`` at the edge that the gate passes, so every access happens at the same edge as before. The
+  vote SRAM stays on the vote unit's gate.
+- **SRAM clock taps** (``b6fc323``). Each gate drives only its macro's clock pin, which the tree builder
+  does not balance, so the clock script taps each gate's clock input at the level of the tree that puts
+  the macro's clock within 25 ps before and 20 ps after its registers' mean (DR-9 of
+  :doc:`design_review`).
+- **Tile link input hold** (``b6fc323``). The hold repairs count the tile link inputs' data 8 ps later
+  than their minimum input delay and put the hold buffers behind the input buffer, where release 1.0 put
+  three to five of them in front of it, on the paths that decided setup at the slow corner.
+- **One netlist, no logic rebuilt** (``2b0bdc3``). Timing repair only sizes and buffers in both
+  revisions, so that the narrow revision's logic stays the base's.
+- **Spare cells** (``3e334a4``, ``f3e589c``). 144 groups of a tie cell and eight gates for metal-only
+  changes, fixed on a grid over the core. They take the room that the 1,100 to 1,200 fewer hold buffers
+  left, and keep the narrow revision in its utilization band.
+- **Goals** (``1373393``). Both sign-off configurations set a workload power of at most 40 mW and a static
+  drop of at most 2.0% per rail as goals, so that the SoC's grid keeps at least 1.0% of the
+  specification's 3%.
+- **Views** (``8594cbd``). The hand-off views are named and tagged for release 1.1 by default.
+
+The testbench and the bench's case sets are locked for this release and did not change. The tests
+that the release adds are the unit bench of the gated wrappers (``tests/unit/sram_gate``), which counts
+the macro's clock pulses and accesses against the enabled cycles and fails on copies with the gate
+enable or ``ce_in`` tied to 1, and the SRAM report of the own clock check with its three bad inputs.
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``make release-signoff`` ran in a clean clone of commit ``559ef09`` (run 12,
+``runs/2026-12-21-12-release.rst``), beside the project's locked limits, which the sign-off command's
+``lock`` check compared. Both sign-off runs ended with SIGNOFF PASS under the release bars, with every
+goal of the release met, and all 12 steps of ``make signoff`` passed in 52 minutes. The figures are the
+sign-off command's, with its own extraction and 5% OCV, at the worst mode of each corner, against
+release 1.0 (run 09); utilization and SLVT share are the own layout check's.
+
+===============================================  ==================  ==================  ================  =================
+Target (specification, or goal of this release)  Base 1.0            Base 1.1            Narrow 1.0        Narrow 1.1
+===============================================  ==================  ==================  ================  =================
+Workload power, at most 40 mW (goal)             56.3 mW             32.5 mW             56.5 mW           32.7 mW
+Static IR drop VDD / VSS, at most 2.0% (goal)    2.57% / 1.88%       1.49% / 1.01%       2.60% / 1.89%     1.55% / 1.12%
+``clk`` 1.0 GHz, setup slack at SS / FF          +30.0 / +162.2 ps   +49.4 / +167.3 ps   +9.2 / +157.3 ps  +61.9 / +175.9 ps
+Hold slack at SS / FF                            +29.3 / +11.6 ps    +18.3 / +11.1 ps    +17.1 / +10.5 ps  +34.4 / +11.9 ps
+``hclk`` 400 MHz, scan shift 100 MHz             met                 met                 met               met
+Port-register skew, at most 50 ps                12.4 ps             10.1 ps             8.4 ps            7.8 ps
+Utilization, base 50% and narrow 56%             49.93%              50.22%              55.65%            55.98%
+SLVT, at most 35% of cells                       1.69%               1.86%               1.64%             2.08%
+Outline, die area at most 41,711 um2             41,711 um2          41,711 um2          37,273 um2        37,273 um2
+Cycles per lane line, at most 600                394.6               394.6               394.6             394.6
+Coverage, lines and branches, 90%                94.3%, 91.4%        94.3%, 91.4%        same netlist      same netlist
+Mutants caught, 85% of 30 and 70% of 20          27 of 30, 17 of 20  27 of 30, 17 of 20  same RTL          same RTL
+Cells at synthesis                               56,706              56,174              same netlist      same netlist
+===============================================  ==================  ==================  ================  =================
+
+Power of the base by group, in mW, from the sign-off command's ``power`` report:
+
+================================  ===========  ===========
+Group                             Release 1.0  Release 1.1
+================================  ===========  ===========
+Macros, SRAM Liberty              28.5         4.7
+Macros, specification's estimate  15.0         15.0
+Clock tree                        5.1          5.1
+Registers                         5.5          5.5
+Other logic                       2.2          2.2
+Total                             56.3         32.5
+Leakage (within the above)        1.55         1.55
+================================  ===========  ===========
+
+Of the SRAM Liberty's 4.7 mW, 1.4 mW is the eleven macros' leakage; each tile bank now takes 0.44 to
+0.46 mW, each edge list 0.41 mW and the vote SRAM 0.24 mW. The ten gates take 0.03 mW and the spare
+cells 0.002 mW.
+
+The tile link input, the worst class of release 1.0, keeps the worst setup slack at the slow corner in
+both revisions, but with more margin: ``tile_first`` into ``u_tile_rx`` went from +30.0 to +52.1 ps in
+the base and from +9.2 to +66.4 ps in the narrow revision, and the worst tile link path (from
+``tile_valid``) has +49.4 and +61.9 ps. The hold that it needs is real: the tightest hold path from
+``tile_first`` at the fast corner keeps +27.4 ps (base) and +18.8 ps (narrow). The run records of runs 10
+and 12 show the paths.
+
+Known limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below still hold (typical-only SRAM views, timing models without the internal
+``-through`` and ``-to`` exceptions, the DRC deck on a sample of windows, the assumed bump map, six
+surviving mutants). In addition:
+
+- The gate of each SRAM clock can tap only whole levels of the tree, which lie about 45 ps apart at the
+  slow corner, so a macro lands up to 24 ps after its registers' mean (limit 25 ps), and the late ones
+  take more hold buffers at their inputs (132 at each of tile banks 4 and 5 in the base, 254 at the vote
+  SRAM in the narrow revision). A tap through a delay buffer between two levels was not tried.
+- DR-11: a gate enable or ``ce_in`` tied to 1 changes no output of the block, so the block's bench cannot
+  catch it; the unit bench of the wrappers does.
+- The SRAM power stays an estimate: 15 mW of the 32.5 mW is the specification's figure for the macros,
+  on abstract models.
+
+Release 1.0 stays buildable: ``git clone`` the repository, ``git checkout 746ee02`` and run ``make
+release-signoff`` in that clone, beside the project's locked limits. Its views are named for release
+1.0 there, the default of that commit.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``bcr_engine`` is two revisions of the block laid out from one netlist, which is
 synthesized from the RTL frozen at commit ``d963505``. The base revision has the full outline. The
@@ -17,7 +134,7 @@ narrow    230.850 x 161.460  37,273      55.65%       x = 230.850 um, strip give
 ========  =================  ==========  ===========  ================================
 
 Views
------
+~~~~~
 
 ``make REVISION=base handoff`` (or ``REVISION=narrow``) writes the views of a revision into
 ``build/handoff/REVISION/`` from its final layout, and ``make check-views`` checks them. Every file is
@@ -43,7 +160,7 @@ the pin order, the clock balance that the port budgets assume, the scan controls
 the SoC's share of the IR-drop limit.
 
 Release sign-off
-----------------
+~~~~~~~~~~~~~~~~
 
 ``make release-signoff`` builds both revisions from a clean clone, runs the sign-off command with its
 release bars (no open item allowed) on each, and runs every own check. Run 09 did this at commit
@@ -53,24 +170,24 @@ Both sign-off runs ended with SIGNOFF PASS under the release bars, and all 12 st
 signoff`` passed. The figures below are the sign-off command's, with its own extraction and 5% OCV, at
 the worst mode of each corner. The run record (``runs/2026-12-21-09-release.rst``) gives the report lines.
 
-========================================================  =======================  =======================
-Target (specification)                                    Base                     Narrow
-========================================================  =======================  =======================
-``clk`` 1.0 GHz, setup slack at SS / FF                   +30.0 / +162.2 ps        +9.2 / +157.3 ps
-Hold slack at SS / FF                                     +29.3 / +11.6 ps         +17.1 / +10.5 ps
-``hclk`` 400 MHz, scan shift 100 MHz                      met                      met
-Port budgets and port-register skew (50 ps)               met, 12.4 ps             met, 8.4 ps 
-Static IR drop, 3% per rail, VDD / VSS                    2.57% / 1.88%            2.60% / 1.89%
-Utilization, base 50% and narrow 56%                      49.93%                   55.65%
-SLVT, at most 35% of cells                                1.69%                    1.64%
-Outline, die area at most 41,711 um2                      41,711 um2               37,273 um2
-Cycles per lane line, at most 600                         394.6                    394.6
-Coverage, lines and branches, 90%                         94.3%, 91.4%             same netlist
-Mutants caught, 85% of 30 and 70% of 20                   27 of 30, 17 of 20       same RTL
-========================================================  =======================  =======================
+===========================================  ==================  ================
+Target (specification)                       Base                Narrow
+===========================================  ==================  ================
+``clk`` 1.0 GHz, setup slack at SS / FF      +30.0 / +162.2 ps   +9.2 / +157.3 ps
+Hold slack at SS / FF                        +29.3 / +11.6 ps    +17.1 / +10.5 ps
+``hclk`` 400 MHz, scan shift 100 MHz         met                 met
+Port budgets and port-register skew (50 ps)  met, 12.4 ps        met, 8.4 ps
+Static IR drop, 3% per rail, VDD / VSS       2.57% / 1.88%       2.60% / 1.89%
+Utilization, base 50% and narrow 56%         49.93%              55.65%
+SLVT, at most 35% of cells                   1.69%               1.64%
+Outline, die area at most 41,711 um2         41,711 um2          37,273 um2
+Cycles per lane line, at most 600            394.6               394.6
+Coverage, lines and branches, 90%            94.3%, 91.4%        same netlist
+Mutants caught, 85% of 30 and 70% of 20      27 of 30, 17 of 20  same RTL
+===========================================  ==================  ================
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The SRAMs have typical-only abstract views. Their timing carries a 10% derate instead of 5%, and their
   power (1.5 mW for each tile bank, 1.0 mW for each other macro) is an estimate, so the SRAM timing and

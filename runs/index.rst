@@ -99,3 +99,30 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - 0
      - 0
      - 12,307 (base), 12,225 (narrow)
+   * - :doc:`10 SRAM gates <2026-12-21-10-sram-gates>`
+     - ``2b0bdc3``
+     - both revisions routed from the release 1.1 netlist; whole sign-off run of each: base SIGNOFF PASS, narrow failed only its utilization goal (55.35%)
+     - +46.2 (base), +34.5 (narrow)
+     - 0
+     - +9.5 (base), +9.6 (narrow), fast corner
+     - 0
+     - 0
+     - 12,230 (base), 12,117 (narrow)
+   * - :doc:`11 spares placed with the logic <2026-12-21-11-spares>`
+     - ``801c784``
+     - both revisions routed with spare cells; partial sign-off (no bench, DRC, IR); every check run passed; all spare groups west of x = 75 um
+     - +37.2 (base), +32.0 (narrow)
+     - 0
+     - +10.0 (base), +8.9 (narrow), fast corner
+     - 0
+     - 0
+     - 12,471 (base), 12,322 (narrow)
+   * - :doc:`12 release 1.1 <2026-12-21-12-release>`
+     - ``559ef09``
+     - spare groups fixed on a grid; both revisions from a clean clone with the release bars; SIGNOFF PASS for each, 12 of 12 own steps
+     - +49.4 (base), +61.9 (narrow)
+     - 0
+     - +11.1 (base), +11.9 (narrow), fast corner
+     - 0 (base: 2 gcell edges over the adjusted capacity, with free tracks)
+     - 0
+     - 12,429 (base), 12,346 (narrow)

@@ -34,6 +34,19 @@ The narrow revision keeps the rows and the west edge and takes 50/56 of the site
 The routed area of run 05 would fill 55.7% of that core, and the narrow sign-off holds its own layout to
 55.5% to 56.5%.
 
+Release 1.1 keeps both outlines. Its clock gates at the SRAMs and its hold repair at the tile link put
+1,100 to 1,200 fewer hold buffers into each revision, and the narrow layout of run 10 fell to 55.35%. The
+free room now holds spare cells for metal-only changes (``flow/spares.tcl``): 144 groups, the same in
+both revisions, each a tie-low cell and eight gates (two inverters, NAND2, NOR2, AOI22, OAI22, AO22 and a
+buffer) with their inputs held at 0 and their outputs open, 147 um2 in all. They are added before global
+placement, each group on a point of a 16 by 16 grid over the core clear of the macros, legal on the row
+there and clear of its taps, and fixed and marked dont_touch, so that a metal-only change finds a group
+near any logic: in run 12 every 25 um column of the base's core holds between 5 and 26 groups. Left to
+global placement, the groups, which have no wire to any other cell, all went into the free room west of
+the logic (run 11). There is no spare flop, since a flop with a tied clock would stand outside the scan
+chains and the register comparison with the RTL. With them the base holds 50.22% and the narrow revision
+55.98% (run 12).
+
 ========  ===================  ===================  ============  ===========  ===========
 Revision  Die (um)             Core (um)            Sites, rows   Core (um2)   Utilization
 ========  ===================  ===================  ============  ===========  ===========
@@ -137,16 +150,19 @@ VDD and VSS bumps each stand on a square grid of 43.2 um, on every other M9 stra
 grid is shifted by 21.6 um in y. ``scripts/bump_sites.py`` derives the 24 VDD and 18 VSS sites from the
 routed DEF. All of them lie inside the narrow outline, so both revisions are fed at the same points.
 
-The power is that of the workload run of the testbench. The SRAMs take 43.5 mW of the 56.3 mW: the
-power of their views at the workload's activity, plus the specification's estimate of 1.5 mW for each
-tile bank and 1.0 mW for each other macro, which the analysis adds to every instance. Both parts rest
-on abstract models, so the drop is an estimate.
+The power is that of the workload run of the testbench. In release 1.0 the SRAMs took 43.5 mW of the
+56.3 mW: the power of their views at the workload's activity, plus the specification's estimate of
+1.5 mW for each tile bank and 1.0 mW for each other macro, which the analysis adds to every instance.
+Release 1.1 gates the clocks of the tile banks and edge lists, and the SRAMs take 19.7 mW of 32.5 mW,
+15 mW of it the estimate. Both parts rest on abstract models, so the drop is an estimate.
 
-===================  =============  =============  ==============
-Power, run 05        VDD drop       VSS drop       Limit per rail
-===================  =============  =============  ==============
-56.3 mW              2.56%          1.88%          3%
-===================  =============  =============  ==============
+======================  =======  ========  ========  ==============
+Run, revision           Power    VDD drop  VSS drop  Limit per rail
+======================  =======  ========  ========  ==============
+05, base (release 1.0)  56.3 mW  2.56%     1.88%     3%
+12, base (release 1.1)  32.5 mW  1.49%     1.01%     3% (goal 2.0%)
+12, narrow              32.7 mW  1.55%     1.12%     3% (goal 2.0%)
+======================  =======  ========  ========  ==============
 
 Clock tree
 ----------
@@ -156,22 +172,40 @@ Each clock gets its own tree from its south pin, built from ``BUFx12``, ``BUFx8`
 runs, because the platform's default clock wire has 2.7 times the resistance of M5 and overstates the
 insertion delay. Clock nets are routed on M4 and above.
 
-The SRAM clock pins are taken off their nets before the tree is built, because the builder would balance
-them on a branch apart from the registers that feed them, and every SRAM input would pay for the
-difference in hold buffers. Once the tree stands, each SRAM gets a buffer of its own beside its clock pin,
-a copy of the nearest leaf buffer on the same input net. In run 03 the pins hung straight on a leaf, and
-each 25 fF pin delayed its leaf by 47.6 ps and left 18,860 hold misses.
+Since release 1.1 each tile bank and edge list is clocked through a clock gate in its wrapper
+(``ICGx4_ASAP7_75t_L``, enabled by the wrapper's registered enable, ``scan_en`` as test enable), which
+drives only the macro's clock pin. The builder would balance the SRAM clocks on branches apart from the
+registers that feed and read them, and every SRAM input would pay for the difference in hold buffers, so
+they are set aside before the tree is built: the gate's clock input for the ten gated macros, the clock
+pin itself for the vote SRAM, which stays on the vote unit's gated clock. Once the tree stands, each
+gate is placed beside its macro's clock pin, and the vote SRAM gets a buffer of its own there. The gate's
+or buffer's clock input is tapped at the input of the leaf buffer nearest to the macro, or at the input
+of a buffer one or two levels further up, each level a buffer delay earlier. The flow takes the earliest
+level that puts the macro's clock within 25 ps before and 20 ps after the mean clock arrival of the
+registers that feed and read it, by the placement estimate, because every picosecond that the macro is
+clocked ahead of its input registers is one less of hold to buffer at its inputs, while the inputs'
+setup has most of a cycle. The routed clock pins came 4 to 8 ps later against their registers than that
+estimate. In run 03 the pins hung straight on a leaf, and each 25 fF pin delayed its leaf by 47.6 ps and
+left 18,860 hold misses.
 
-``make check-layout`` measured the tree of run 05 on the extracted layout. The largest ``clk`` insertion
-delay is at an SRAM clock pin, 16 ps after the latest register.
+``make check-layout`` measured the tree of run 12 (base) on the extracted layout, and reports each SRAM
+clock pin beside the registers around it. At the slow corner the six macros tapped a level above their
+leaf lie 11 to 19 ps ahead of their registers' mean, and the five tapped at the leaf (the edge lists and
+tile banks 4 and 5) 21 to 24 ps after it, with a clock transition of 62 to 64 ps (the SRAM Liberty
+characterizes up to 227 ps). At the fast corner every offset lies between -14.7 and +10.2 ps. The levels
+that a gate can tap lie a buffer delay apart, about 45 ps at the slow corner, which is more than the
+window of 45 ps that the script aims at, so a macro whose registers' mean falls between two levels lands
+near an edge of the window, and on the late side its inputs need more hold buffers (132 at each of tile
+banks 4 and 5, against 55 to 101 at the others). The tree has 2,624 buffers for the 16,689 sinks (2,459
+in release 1.0, 2,791 in run 10).
 
 ========  ======  ===========  ===================  ============  ======================
 Clock     Corner  Sinks        Mean insertion (ps)  Largest (ps)  Skew at registers (ps)
 ========  ======  ===========  ===================  ============  ======================
-``clk``   slow    16,689 + 11  283.7                311.3         25.4
-``clk``   fast    16,689 + 11  164.5                179.9         19.0
-``hclk``  slow    235          127.2                128.9         3.2
-``hclk``  fast    235          73.9                 76.1          3.4
+``clk``   slow    16,689 + 11  300.1                324.8         33.8
+``clk``   fast    16,689 + 11  172.8                185.0         22.6
+``hclk``  slow    235          124.9                126.6         3.4
+``hclk``  fast    235          72.7                 74.8          3.9
 ========  ======  ===========  ===================  ============  ======================
 
 Port budgets
@@ -181,19 +215,19 @@ Each port delay counts from the mean clock arrival at that clock's port register
 in the constraints), so the logic outside is taken to be clocked when the block's port registers are.
 Once the tree is built, the constraints are read again with propagated clocks and timing is repaired
 against it. The SoC's tree must reach the block's ``clk`` pin earlier than the localizer's and the result
-consumer's registers by that mean arrival (283.0 ps in run 05).
+consumer's registers by that mean arrival (300.1 ps at the slow corner in run 12, base).
 
-=====================  =====  ======  ===========  ===========  =====================================
-Interface              Edge   Clock   Outside      Inside       Port registers from mean, slow (ps)
-=====================  =====  ======  ===========  ===========  =====================================
-Tile link              north  clk     650 ps       350 ps       6.2 (98 registers)
-Result stream          east   clk     450 ps       550 ps       11.6 (71 registers)
-AHB-Lite, ``irq``      south  hclk    1.0 ns       1.5 ns       2.0 (116 registers)
-=====================  =====  ======  ===========  ===========  =====================================
+=================  =====  =====  =======  ======  ===================================
+Interface          Edge   Clock  Outside  Inside  Port registers from mean, slow (ps)
+=================  =====  =====  =======  ======  ===================================
+Tile link          north  clk    650 ps   350 ps  5.2 (98 registers)
+Result stream      east   clk    450 ps   550 ps  11.0 (71 registers)
+AHB-Lite, ``irq``  south  hclk   1.0 ns   1.5 ns  1.5 (116 registers)
+=================  =====  =====  =======  ======  ===================================
 
 The minimum delay of every port is 0. ``tile_ready`` and every result output come straight from a
 flip-flop. A port register that is early or late against the mean takes its deviation out of the inside
-share or the hold margin, and the sign-off run of run 05 found them within 12.1 ps of their mean.
+share or the hold margin, and the sign-off run of run 12 found them within 10.1 ps of their mean (base).
 
 Hold margins
 ~~~~~~~~~~~~
@@ -209,6 +243,20 @@ the flow repairs hold once more with 23 ps of hold uncertainty at the SRAM clock
 before the constraints are written. This step came after run 05, whose layout met hold by 5.3 ps at the
 fast corner without it, and the run record that follows run 05 gives its effect. Timing at the SRAM pins
 rests on the SRAMs' typical-only views and is an estimate.
+
+
+The tile link inputs gain the other way. Their hold at the fast corner reads 9 to 12 ps worse at the
+clock tree and after global routing than on the routed extraction, so a repair to the full margin left
+them 25 to 40 ps of hold slack once routed (run 09), and on ``tile_first`` and ``tile_valid`` that delay
+lies on the paths that decide setup at the slow corner. Since run 10 the hold repairs count the data of
+the tile link inputs and ``res_ready`` as arriving 8 ps after the constraints' minimum input delay of 0,
+and the net from each such port to its input buffer is held, so that hold buffers go behind the input
+buffer on the loads that need them rather than in front of all its loads (``flow/link_inputs.tcl``). The
+constraints are read again after each repair, and sign-off times them as written. Runs 10 and 12
+give the effect.
+
+Both revisions keep the synthesized logic: timing repair sizes and buffers, and swaps no pins and
+rebuilds no cones of logic (``SKIP_PIN_SWAP`` = 1), so that the narrow revision's logic is the base's.
 
 Scan
 ----
