@@ -92,8 +92,9 @@ The tile link input, the worst class of release 1.0, keeps the worst setup slack
 both revisions, but with more margin: ``tile_first`` into ``u_tile_rx`` went from +30.0 to +52.1 ps in
 the base and from +9.2 to +66.4 ps in the narrow revision, and the worst tile link path (from
 ``tile_valid``) has +49.4 and +61.9 ps. The hold that it needs is real: the tightest hold path from
-``tile_first`` at the fast corner keeps +27.4 ps (base) and +18.8 ps (narrow). The run records of runs 10
-and 12 show the paths.
+``tile_first`` at the fast corner keeps +27.4 ps (base) and +18.8 ps (narrow), and would miss without its
+hold buffers. In the base one of its two buffers would have met it, so about 15 ps of delay on the input
+is more than the fast corner needs. The run records of runs 10 and 12 show the paths.
 
 Known limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -173,6 +173,12 @@ met it, and the path keeps about 15 ps more than it needs. In the narrow revisio
 ``link_beat[9]`` is launched at 154.7 ps and captured at 179.1 ps, and its one hold buffer (``hold7717``,
 17.9 ps) brings it from +0.9 to +18.8 ps.
 
+The release run's ``record`` check compared ``runs/signoff.csv`` of ``559ef09`` (19 of 19 figures
+within its 2%). Every figure there equals the release run's own but ``timed_endpoints``, which had
+stayed at release 1.0's 72,554 because the partial runs left out the check that measures it; the release
+run measured 72,574. A ``--record --only constrained,exceptions`` run on the same layouts then wrote
+72,574 for both revisions, so the table now holds exactly the release run's figures.
+
 CI
 --
 

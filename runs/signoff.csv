@@ -14,7 +14,7 @@ bcr_engine,period_ns,1
 bcr_engine,power_mw,32.4876
 bcr_engine,setup_slack_ns,0.049433
 bcr_engine,synth_cells,56174
-bcr_engine,timed_endpoints,72554
+bcr_engine,timed_endpoints,72574
 bcr_engine,wire_length_um,395439
 bcr_engine_narrow,bench_lines_per_lane,5
 bcr_engine_narrow,bench_scan_cycles,1973
@@ -31,5 +31,5 @@ bcr_engine_narrow,period_ns,1
 bcr_engine_narrow,power_mw,32.6654
 bcr_engine_narrow,setup_slack_ns,0.061883
 bcr_engine_narrow,synth_cells,56174
-bcr_engine_narrow,timed_endpoints,72554
+bcr_engine_narrow,timed_endpoints,72574
 bcr_engine_narrow,wire_length_um,462818
