@@ -189,9 +189,9 @@ estimate. In run 03 the pins hung straight on a leaf, and each 25 fF pin delayed
 left 18,860 hold misses.
 
 ``make check-layout`` measured the tree of run 12 (base) on the extracted layout, and reports each SRAM
-clock pin beside the registers around it. At the slow corner the seven macros tapped one or two levels
-above their leaf lie 11 to 19 ps ahead of their registers' mean, and the five tapped at the leaf (the edge lists and
-tile banks 4 and 5) 21 to 24 ps after it, with a clock transition of 62 to 64 ps (the SRAM Liberty
+clock pin beside the registers around it. At the slow corner the seven macros tapped one or two
+levels above their leaf lie 11 to 19 ps ahead of their registers' mean, and the four tapped at the leaf
+(the edge lists and tile banks 4 and 5) 21 to 24 ps after it, with a clock transition of 62 to 64 ps (the SRAM Liberty
 characterizes up to 227 ps). At the fast corner every offset lies between -14.7 and +10.2 ps. The levels
 that a gate can tap lie a buffer delay apart, about 45 ps at the slow corner, which is more than the
 window of 45 ps that the script aims at, so a macro whose registers' mean falls between two levels lands
