@@ -109,6 +109,9 @@ surviving mutants). In addition:
   SRAM in the narrow revision). A tap through a delay buffer between two levels was not tried.
 - DR-11: a gate enable or ``ce_in`` tied to 1 changes no output of the block, so the block's bench cannot
   catch it; the unit bench of the wrappers does.
+- The six surviving mutants of the sign-off draw stay uncaught by the locked block bench. Unit benches
+  outside it catch three of them, and the other three behave like the real RTL at their unit's ports
+  (:doc:`spec/decode`).
 - The SRAM power stays an estimate: 15 mW of the 32.5 mW is the specification's figure for the macros,
   on abstract models.
 

@@ -42,6 +42,9 @@ test-units:
 	bash tests/unit/edges/run.sh
 	bash tests/unit/decode/run.sh
 	bash tests/unit/sram_gate/run.sh
+	bash tests/unit/gates_fetch/run.sh
+	bash tests/unit/decode_checks/run.sh
+	bash tests/unit/lane_checks/run.sh
 
 # Sign-off's function group on the RTL: the lock, design.json, the bench, its coverage and its mutants.
 # The verdict is PARTIAL (exit 0) when all of these pass or are pending, FAIL (exit 1) otherwise.

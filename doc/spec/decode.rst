@@ -422,3 +422,29 @@ against streams written by the model with plain rounding.
 Not covered by the unit testbench: resets in mid-traffic (``rst_early`` ahead of ``rst``) and the vote
 table's clearing against the real edge store. Both are left to the engine's testbench. The count
 boundaries are met exactly only where the random widths happen to fall on them.
+
+Three more unit testbenches were written for the mutants that the engine's testbench does not catch.
+They run in ``make test-units``, each on the real RTL and on copies with the patches of
+``tests/mutants/``:
+
+=====================================  =========================================================  ============================
+Testbench                              What it checks                                             Mutants (sign-off draw)
+=====================================  =========================================================  ============================
+``tests/unit/gates_fetch/run.sh``      the Code 39 decoder's gated clock pulses against its       21 caught; 7 passes
+                                       enable, in idle, decoding and shift; ``bcr_lane_fetch``
+                                       against the model, with refused grants and its
+                                       ``fetch_busy`` rules
+``tests/unit/decode_checks/run.sh``    Code 39 and Code 128 line-end beats against the model,     90 caught; 98 passes
+                                       with held beats, tiles back to back and Code 128 symbols
+                                       that reach the stop pattern without a data character
+``tests/unit/lane_checks/run.sh``      ``bcr_resampler`` under reset pulses in mid-traffic, and   17 caught; 103 passes
+                                       ``bcr_dec_i2of5`` with long waits on its line-end beat
+                                       and random inputs while it waits
+=====================================  =========================================================  ============================
+
+The three that pass behave like the real RTL at the ports of their unit, for the reasons given in each
+testbench's script or README. In draw 7 every cycle of the dropped fetch stage is also covered by the
+stepper's or the sample queue's term of ``fetch_busy``. In draw 98 ``have_last`` is 0 only while
+``length`` is 0, which the stop check already rejects. In draw 103 ``active`` is only written early,
+with the value that the decoder writes when it resumes. This rests on reasoning and simulation, not on
+a proof kept in the project, so the three stay listed as survivors of the sign-off draw.
