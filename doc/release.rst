@@ -110,8 +110,8 @@ surviving mutants). In addition:
 - DR-11: a gate enable or ``ce_in`` tied to 1 changes no output of the block, so the block's bench cannot
   catch it; the unit bench of the wrappers does.
 - The six surviving mutants of the sign-off draw stay uncaught by the locked block bench. Unit benches
-  outside it catch three of them, and the other three behave like the real RTL at their unit's ports
-  (:doc:`spec/decode`).
+  outside it catch three of them. Of the other three, two are proved equal to the real RTL at their
+  decoder's ports, and the third rests on reasoning and simulation (:doc:`spec/decode`).
 - The SRAM power stays an estimate: 15 mW of the 32.5 mW is the specification's figure for the macros,
   on abstract models.
 

@@ -29,7 +29,13 @@ test:
 	    views-bad      "$(MAKE) --no-print-directory check-views-bad" \
 	    scan-leak-bad  "$(MAKE) --no-print-directory scan-leak-bad" \
 	    reset-x        "$(MAKE) --no-print-directory xprop-sim" \
-	    reset-x-bad    "$(MAKE) --no-print-directory xprop-sim-bad"
+	    reset-x-bad    "$(MAKE) --no-print-directory xprop-sim-bad" \
+	    mutant-proofs  "$(MAKE) --no-print-directory mutant-proofs"
+
+# Proofs that two surviving mutants equal the real RTL at their units' ports, with their controls
+.PHONY: mutant-proofs
+mutant-proofs:
+	sh tests/formal/run.sh
 
 # Unit tests of the reference model
 test-model:

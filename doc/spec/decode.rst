@@ -442,9 +442,19 @@ Testbench                              What it checks                           
                                        and random inputs while it waits
 =====================================  =========================================================  ============================
 
-The three that pass behave like the real RTL at the ports of their unit, for the reasons given in each
-testbench's script or README. In draw 7 every cycle of the dropped fetch stage is also covered by the
-stepper's or the sample queue's term of ``fetch_busy``. In draw 98 ``have_last`` is 0 only while
-``length`` is 0, which the stop check already rejects. In draw 103 ``active`` is only written early,
-with the value that the decoder writes when it resumes. This rests on reasoning and simulation, not on
-a proof kept in the project, so the three stay listed as survivors of the sign-off draw.
+The three that pass behave like the real RTL at the ports of their unit. In draw 98 ``have_last`` is 0
+only while ``length`` is 0, which the stop check already rejects. In draw 103 ``active`` is only written
+early, with the value that the decoder writes when it resumes. ``make mutant-proofs``
+(``tests/formal/run.sh``, in the CI suite) proves both by k-induction with the open formal tools, which
+stand in here because the equivalence checker gave no answer on these mutants (run 08). Each proof is a
+miter of the real and the mutated decoder from a reset in the first cycle, with both copies starting
+from the same arbitrary state. The Code 128 miter compares ``elem_ready``, ``line_end`` and
+``decoder_active`` in every cycle and the beat fields while ``line_end`` is 1, and assumes nothing about
+the inputs. The I2of5 miter compares every output in every cycle and assumes the port rule that the
+element after one with ``elem_last`` carries ``elem_first``. Two controls must fail and do: the weaker
+invariant "active implies ``have_last``" has a counterexample 14 cycles after reset, and without the port
+rule the I2of5 lemma on the held step has one at cycle 7. Draw 7 rests on reasoning and simulation only:
+every cycle of the dropped fetch stage is also covered by the stepper's or the sample queue's term of
+``fetch_busy``, and a k-induction proof of that needs lemmas on the word cache that were not written.
+The three stay listed as survivors of the sign-off draw, whose configuration lists no mutant as
+equivalent.

@@ -52,7 +52,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 | Item | State |
 |---|---|
-| Surviving mutants | 3 of 30 (lane 1's grant delay bit behind a clock-gate enable, a lost reset of a resampler valid, a Code 39 clock gate held open) and 3 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`) survive, the same six mutations as in release 1.0 (draw numbers 7, 17, 21, 90, 98, 103 since the SRAM gates added sites). The locked block bench catches none of them. Unit benches outside it now catch three (the Code 39 gate held open, the resampler valid's reset, the Code 39 candidate tile) and pass on the other three, which by reasoning and simulation behave like the real RTL at their unit's ports (`doc/spec/decode.rst`). Their equivalence runs against the frozen RTL of release 1.0 (`make mutant-equiv`) gave no proof (run 08), so none is listed as equivalent. The bars (85% and 70%) are met |
+| Surviving mutants | 3 of 30 (lane 1's grant delay bit behind a clock-gate enable, a lost reset of a resampler valid, a Code 39 clock gate held open) and 3 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`) survive, the same six mutations as in release 1.0 (draw numbers 7, 17, 21, 90, 98, 103 since the SRAM gates added sites). The locked block bench catches none of them. Unit benches outside it now catch three (the Code 39 gate held open, the resampler valid's reset, the Code 39 candidate tile) and pass on the other three. Of these, `make mutant-proofs` proves the Code 128 and I2of5 mutants equal to the real decoders at their ports by k-induction, and the lane fetch mutant rests on reasoning and simulation (`doc/spec/decode.rst`). Their equivalence runs against the frozen RTL of release 1.0 (`make mutant-equiv`) gave no proof (run 08), so none is listed as equivalent. The bars (85% and 70%) are met |
 | SRAM clock taps | a gate taps whole levels of the tree, about 45 ps apart at SS, so a macro lands up to 24 ps after its registers' mean (limit 25 ps) and the late macros take more input hold buffers (132 at each of tile banks 4 and 5 in the base, 254 at the vote SRAM in the narrow revision). A tap through a delay buffer between two levels was not tried |
 | Gated SRAM faults (DR-11) | a gate enable or `ce_in` tied to 1 changes no output of the block, so only the unit bench `tests/unit/sram_gate` catches it, not the locked block bench |
 | Tile link input hold | the base's tightest hold path from `tile_first` at the fast corner keeps +27.4 ps with two hold buffers, where one would have met it, so about 15 ps of setup at the slow corner stays on the input (run 12); setup there is +49.4 ps |
@@ -90,7 +90,7 @@ project's sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite, in three lanes side by side: sign-off's function group (lock, design, bench, coverage, mutants); synthesis and placement with scan, the floorplan check, equivalence, the early sign-off run and scan shift; the model tests, unit benches, four-state simulation and the bad inputs of the own checks |
+| `make test` | the CI suite, in three lanes side by side: sign-off's function group (lock, design, bench, coverage, mutants); synthesis and placement with scan, the floorplan check, equivalence, the early sign-off run and scan shift; the model tests, unit benches, four-state simulation, the mutant proofs and the bad inputs of the own checks |
 | `make synth`, `make place` | synthesis, and layout through global placement with scan stitched |
 | `make layout` | clock tree, routing, GDS and the final DEF; `REVISION=narrow` for the narrow revision, after the base's placement |
 | `make check-layout` | own checks of a final layout: utilization, SLVT share, M1 use, pin layers, clock insertion and skew at both corners |
@@ -100,6 +100,7 @@ project's sign-off and is not part of this repository.
 | `make release-signoff` | the same with the sign-off command's release bars, under which nothing may stay open |
 | `make scan-wire` | routed wire of both final layouts by kind of net (scan chains, nets shared by chain and function, scan enable, clocks, the rest) |
 | `make chain-order-probe` | the frozen check on a narrow layout with two flops' scan inputs exchanged, which must fail |
+| `make mutant-proofs` | k-induction proofs that the Code 128 and I2of5 survivors equal the real decoders at their ports, with two controls that must fail (in `make test`) |
 | `make mutant-equiv` | sequential equivalence from reset of the surviving mutants in `tests/mutants/` with the frozen RTL (`make mutant-equiv-NUMBER` for one) |
 | `make model` | the Murphi models (outside CI; needs the Debian package `rumur`) |
 | `make cases` | regenerates the test case sets from the model |
