@@ -52,7 +52,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 | Item | State |
 |---|---|
-| Surviving mutants | 3 of 30 (lane 1's grant delay bit behind a clock-gate enable, a lost reset of a resampler valid, a Code 39 clock gate held open) and 3 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`) survive, the same six mutations as in release 1.0 (draw numbers 7, 17, 21, 90, 98, 103 since the SRAM gates added sites). The locked block bench catches none of them. Unit benches outside it now catch three (the Code 39 gate held open, the resampler valid's reset, the Code 39 candidate tile) and pass on the other three. Of these, `make mutant-proofs` proves the Code 128 and I2of5 mutants equal to the real decoders at their ports by k-induction, and the lane fetch mutant rests on reasoning and simulation (`doc/spec/decode.rst`). Their equivalence runs against the frozen RTL of release 1.0 (`make mutant-equiv`) gave no proof (run 08), so none is listed as equivalent. The bars (85% and 70%) are met |
+| Surviving mutants | 3 of 30 (lane 1's grant delay bit behind a clock-gate enable, a lost reset of a resampler valid, a Code 39 clock gate held open) and 3 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`) survive, the same six mutations as in release 1.0 (draw numbers 7, 17, 21, 90, 98, 103 since the SRAM gates added sites). The locked block bench catches none of them. Unit benches outside it now catch three (the Code 39 gate held open, the resampler valid's reset, the Code 39 candidate tile) and pass on the other three. Of these, `make mutant-proofs` proves the Code 128 and I2of5 mutants equal to the real decoders at their ports by k-induction, and the lane fetch mutant rests on reasoning and simulation (`doc/spec/decode.rst`). The equivalence checker's runs on the whole engine against the frozen RTL of release 1.0 (`make mutant-equiv`) gave no answer (run 08), and the sign-off configuration lists none as equivalent. The bars (85% and 70%) are met |
 | SRAM clock taps | a gate taps whole levels of the tree, about 45 ps apart at SS, so a macro lands up to 24 ps after its registers' mean (limit 25 ps) and the late macros take more input hold buffers (132 at each of tile banks 4 and 5 in the base, 254 at the vote SRAM in the narrow revision). A tap through a delay buffer between two levels was not tried |
 | Gated SRAM faults (DR-11) | a gate enable or `ce_in` tied to 1 changes no output of the block, so only the unit bench `tests/unit/sram_gate` catches it, not the locked block bench |
 | Tile link input hold | the base's tightest hold path from `tile_first` at the fast corner keeps +27.4 ps with two hold buffers, where one would have met it, so about 15 ps of setup at the slow corner stays on the input (run 12); setup there is +49.4 ps |
