@@ -183,7 +183,8 @@ CI
 --
 
 ``.ci/run`` in another clean clone of ``559ef09``, with an empty ``HOME``, passed its 16 steps in 10
-minutes (600 s).
+minutes (600 s). Once the unit benches and the mutant proofs of the six survivors were added (they change
+no layout and no sign-off figure), a clean clone of ``5cd60ce`` passed 17 steps in 9 minutes (527 s).
 
 What was not done
 -----------------
