@@ -20,6 +20,8 @@ SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(REVISION))
 include tools/flow.mk
 include tools/handoff.mk
 include tools/mutant_equiv.mk
+include eco/eco.mk
+include tools/eco.mk
 
 synth: $(SYNTH_NETLIST)
 

@@ -249,6 +249,14 @@ Character beat ``m`` holds characters ``8m`` to ``8m + 7`` as ASCII, character `
 ``[8i+7:8i]``, and unused characters are 0. An EAN-13 read whose first digit is 0 is reported as UPC-A
 with the remaining 12 digits. Check digits are part of the string.
 
+In Code 128, release 1.2 reports every FNC1 after the first value as GS (0x1D), so the element strings
+of a GS1-128 label arrive separated. Release 1.1 reported no character for any FNC1. The leading FNC1
+gives no character in both releases, so a label without separators gives the same string in both. A
+GS counts toward the length, and a label whose string with separators exceeds 30 characters is not
+read. Release 1.2 does not mark a string as GS1-128. The header has no field for a symbology
+modifier, and a leading character could not mark it uniquely, because code set A also encodes a
+literal GS (value 93).
+
 A string is sent once per tile per symbology, as soon as three distinct scanlines of the tile agree on
 it, so a tile can give several packets. The order of a tile's packets is free. Every packet of tile
 ``n`` is sent before any packet of tile ``n + 1``. A symbol that the same string repeats in consecutive

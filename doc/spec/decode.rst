@@ -159,13 +159,43 @@ text. Interpretation follows the current code set:
 * Code set B: 0 to 95 give ASCII 32 to 127.
 * Code set C: 0 to 99 give two digits.
 * CODE A, CODE B and CODE C (101, 100, 99 as the set defines them) switch the set, SHIFT (98 in sets A
-  and B) reads the next value in the other of A and B, and FNC1 to FNC4 produce no character.
+  and B) reads the next value in the other of A and B, and FNC2 to FNC4 produce no character.
+* FNC1 (102) produces no character as the first value after the start. Anywhere later, in any code set
+  and after SHIFT, it produces GS (ASCII 29, 0x1D) like a one-character value of set A or B, and it
+  uses up a SHIFT as any value does.
 
 The check is :math:`(v_0 + \sum_{i \ge 1} i\,v_i) \bmod 103`, :math:`v_0` being the start value. Its
 products are formed in a four-stage pipeline beside the state machine (the product, a fold using
 :math:`128 \equiv 25 \pmod{103}`, the subtraction of a multiple of 103, and the accumulation), well
 within the six elements until the next value. At the stop, the sum so far must equal the check character. A symbol with
 more than 31 values after the start, more than 30 characters or no character at all is rejected.
+
+FNC1 as a separator
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 dropped every FNC1, so a GS1-128 label came out as one run of characters that software
+could not split into its element strings. Release 1.2 reports every FNC1 after the first value as GS.
+The leading FNC1 still gives nothing, so a label without separators reads exactly as in release 1.1.
+The check character is never interpreted, so a check value of 102 adds nothing either, as in the SSCC
+(00)006141410000001842.
+
+Every GS counts toward the limit of 30 characters. A label whose string with separators exceeds 30
+characters is therefore not read in release 1.2, although release 1.1 read it without the separators.
+GS fits the 7-bit characters of the vote table, and because the key holds the characters, a string
+with separators and the same string without them are different strings.
+
+=================================================  ==============  ========================
+Values after the start, in set C unless given      Release 1.1     Release 1.2
+=================================================  ==============  ========================
+FNC1 20 89 (check 102)                             ``2089``        ``2089``
+10 12 FNC1 20 89                                   ``10122089``    ``1012``, GS, ``2089``
+FNC1 a SHIFT FNC1 b (set B)                        ``ab``          ``a``, GS, ``b``
+FNC1 (01)09506000134352 (17)261231 (10)1234        30 digits       the same 30 digits
+FNC1 (01)09506000134352 (10)1234 FNC1 (17)261231   30 digits       no result (31 characters)
+=================================================  ==============  ========================
+
+Release 1.2 does not mark a string as GS1-128. The result header has no field for a symbology modifier,
+and a leading character could not mark it uniquely, because code set A encodes a literal GS as value 93.
 
 Code 39
 -------
