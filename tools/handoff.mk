@@ -1,7 +1,7 @@
 # Hand-off views of a revision, from its final layout
 
 REVISION        ?= base
-RELEASE         ?= 1.1
+RELEASE         ?= 1.2
 ifneq ($(words $(RELEASE)),1)
 $(error RELEASE is one word, such as 1.0, not '$(RELEASE)')
 endif
@@ -10,7 +10,8 @@ HANDOFF_THREADS ?= 2
 
 # A source folder given on the command line is read by its absolute path, which no rule of the flow
 # names, so make takes the layout there as it is and never starts the flow for it
-HANDOFF_SOURCE  ?= $(ORFS_RESULTS)
+# Release 1.2 is the ECO layout of the revision, release 1.1 its own layout.
+HANDOFF_SOURCE  ?= $(if $(filter 1.0 1.1,$(RELEASE)),$(ORFS_RESULTS),$(ECO_RESULTS))
 ifneq ($(filter command line environment,$(origin HANDOFF_SOURCE)),)
 HANDOFF_FROM     = $(abspath $(HANDOFF_SOURCE))
 else
