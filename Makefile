@@ -18,10 +18,10 @@ SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(REVISION))
         equivalence early picture clean
 
 include tools/flow.mk
-include tools/handoff.mk
-include tools/mutant_equiv.mk
 include eco/eco.mk
 include tools/eco.mk
+include tools/handoff.mk
+include tools/mutant_equiv.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -51,9 +51,12 @@ check-floorplan-bad:
 # Pins of the two revisions, on the final layouts unless PINS_STAGE names another result
 # (3_3_place_gp for the placed ones). Each layout is built by its own call, such as
 # make REVISION=narrow layout.
-PINS_STAGE ?= 6_final
+# PINS_VARIANT=_eco compares the two ECO layouts.
+PINS_STAGE   ?= 6_final
+PINS_VARIANT ?=
 compare-pins:
-	python3 scripts/compare_pins.py $(foreach revision,base narrow,$(ORFS_WORK)/results/asap7/bcr_engine/$(revision)/$(PINS_STAGE).def)
+	python3 scripts/compare_pins.py \
+	    $(foreach revision,base narrow,$(ORFS_WORK)/results/asap7/bcr_engine/$(revision)$(PINS_VARIANT)/$(PINS_STAGE).def)
 
 # The comparison must exit 1 on a narrow layout with a north pin one track off, two east pins
 # swapped and a pin missing, and name each of them
@@ -101,7 +104,8 @@ build/picture/$(REVISION)/routed.png: $(FINAL_DEF) scripts/picture.tcl
 
 clean:
 	rm -rf build/synth build/orfs build/equivalence build/picture build/scan build/xprop build/pins_bad build/checks \
-	    build/handoff build/tests build/mutant_equiv build/scan_leak
+	    build/handoff build/tests build/mutant_equiv build/scan_leak \
+	    build/eco build/eco_unit
 
 # Test suite, model checks, and the simulator recipes of the scan and four-state benches
 include tests/tests.mk
@@ -118,14 +122,26 @@ doc/images/layout_narrow.png: build/picture/narrow/routed.png
 	mkdir -p $(dir $@)
 	convert $< -resize 800x -colors 64 PNG8:$@
 
-# Sign-off of both revisions: each layout to GDS from the one netlist, the whole sign-off run of
-# each, and the project's own checks: scan shift through every chain of each final netlist, no unknown
-# control output after reset, utilization, SLVT share and clocks of each layout, the pin comparison,
-# and the hand-off views with their check. Every step runs, and the last line counts the failures.
-# SIGNOFF_RELEASE=1 (or make release-signoff) applies the release bars, under which no item may stay
-# open.
+# Sign-off of both revisions in both releases. Release 1.1: each layout to GDS from the one netlist.
+# Release 1.2: the patched copy, its synthesis and the metal-only ECO on each release 1.1 layout. Then
+# the whole sign-off run of all four configurations, and the project's own checks on every layout: scan
+# shift through every chain of each final netlist, no unknown control output after reset (both RTLs),
+# utilization, SLVT share and clocks of each layout, the pin comparison of each release, the hand-off
+# views with their check, and the east pin order of the narrow revision unchanged by the ECO. Every
+# step runs, and the last line counts the failures. SIGNOFF_RELEASE=1 (or make release-signoff)
+# applies the release bars, under which no item may stay open.
 SIGNOFF_RELEASE ?= 0
 SIGNOFF_OPTIONS  = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
+SIGNOFF_CONFIG_base_eco   = signoff/bcr_engine_eco.toml
+SIGNOFF_CONFIG_narrow_eco = signoff/bcr_engine_narrow_eco.toml
+RESULTS_OF = $(ORFS_WORK)/results/asap7/bcr_engine/$(1)
+
+# The neighbour's pin file: the narrow revision's east pins, in order, the same in both releases
+.PHONY: compare-east-pins
+compare-east-pins:
+	diff <(tail -n +2 build/handoff/narrow/bcr_engine_narrow_1.1_east_pins.txt) \
+	     <(tail -n +2 build/handoff/narrow/bcr_engine_narrow_1.2_east_pins.txt)
+	@echo "east pins: release 1.2 keeps release 1.1's order and places"
 
 .PHONY: signoff release-signoff
 release-signoff:
@@ -133,17 +149,27 @@ release-signoff:
 
 signoff:
 	scripts/run_tests.sh \
-	    base-layout      "$(MAKE) --no-print-directory REVISION=base layout" \
-	    narrow-layout    "$(MAKE) --no-print-directory REVISION=narrow layout" \
-	    base-signoff     "signoff run $(SIGNOFF_CONFIG_base) $(SIGNOFF_OPTIONS)" \
-	    base-scan-shift  "$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan/base \
-	                          NETLIST=$(ORFS_WORK)/results/asap7/bcr_engine/base/6_final.v" \
-	    narrow-scan-shift "$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan/narrow \
-	                          NETLIST=$(ORFS_WORK)/results/asap7/bcr_engine/narrow/6_final.v" \
-	    reset-x          "$(MAKE) --no-print-directory xprop-sim" \
-	    base-checks      "$(MAKE) --no-print-directory REVISION=base check-layout" \
-	    narrow-checks    "$(MAKE) --no-print-directory REVISION=narrow check-layout" \
-	    pins             "$(MAKE) --no-print-directory compare-pins" \
-	    base-handoff     "$(MAKE) --no-print-directory REVISION=base handoff check-views" \
-	    narrow-handoff   "$(MAKE) --no-print-directory REVISION=narrow handoff check-views" \
-	    narrow-signoff   "signoff run $(SIGNOFF_CONFIG_narrow) $(SIGNOFF_OPTIONS)"
+	    base-layout       "$(MAKE) --no-print-directory REVISION=base layout" \
+	    narrow-layout     "$(MAKE) --no-print-directory REVISION=narrow layout" \
+	    base-eco-layout   "$(MAKE) --no-print-directory REVISION=base eco-layout" \
+	    narrow-eco-layout "$(MAKE) --no-print-directory REVISION=narrow eco-layout" \
+	    base-signoff      "signoff run $(SIGNOFF_CONFIG_base) $(SIGNOFF_OPTIONS)" \
+	    base-eco-signoff  "signoff run $(SIGNOFF_CONFIG_base_eco) $(SIGNOFF_OPTIONS)" \
+	    $(foreach layout,base narrow base_eco narrow_eco, \
+	        $(subst _,-,$(layout))-scan-shift "$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan/$(layout) \
+	                                  NETLIST=$(call RESULTS_OF,$(layout))/6_final.v") \
+	    reset-x           "$(MAKE) --no-print-directory xprop-sim" \
+	    eco-reset-x       "$(MAKE) --no-print-directory eco-src xprop-sim XPROP_RTL='$(ECO_RTL)' XPROP_DIR=build/xprop/eco" \
+	    eco-unit          "$(MAKE) --no-print-directory eco-unit" \
+	    $(foreach layout,base narrow base_eco narrow_eco, \
+	        $(subst _,-,$(layout))-checks "$(MAKE) --no-print-directory REVISION=$(firstword $(subst _, ,$(layout))) \
+	            check-layout LAYOUT_DIR=$(call RESULTS_OF,$(layout)) CHECKS_DIR=build/checks/$(layout)") \
+	    pins              "$(MAKE) --no-print-directory compare-pins" \
+	    eco-pins          "$(MAKE) --no-print-directory compare-pins PINS_VARIANT=_eco" \
+	    base-handoff      "$(MAKE) --no-print-directory REVISION=base RELEASE=1.1 handoff check-views" \
+	    narrow-handoff    "$(MAKE) --no-print-directory REVISION=narrow RELEASE=1.1 handoff check-views" \
+	    base-eco-handoff  "$(MAKE) --no-print-directory REVISION=base RELEASE=1.2 handoff check-views" \
+	    narrow-eco-handoff "$(MAKE) --no-print-directory REVISION=narrow RELEASE=1.2 handoff check-views" \
+	    east-pins         "$(MAKE) --no-print-directory compare-east-pins" \
+	    narrow-signoff    "signoff run $(SIGNOFF_CONFIG_narrow) $(SIGNOFF_OPTIONS)" \
+	    narrow-eco-signoff "signoff run $(SIGNOFF_CONFIG_narrow_eco) $(SIGNOFF_OPTIONS)"

@@ -171,3 +171,65 @@ RTL was written. Three faults were found, none high; the change as built follows
      - ``tests/unit/sram_gate`` (in ``make test-units``), run on both wrappers and on copies of each
        with the gate enable tied to 1 and with ``ce_in`` tied to 1: all four copies fail, on the pulse
        count and on the access count.
+
+Release 1.2 review
+------------------
+
+The release 1.2 change, FNC1 reported as GS in a metal-only ECO, was reviewed before its patches and its
+ECO script were written. Four faults were found, one high. Bench runs of this release are those of the
+patched copy (``eco/design.json``), and ``tests/unit/fnc1`` is the Code 128 decoder's own bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-12
+     - The SSCC label (00)006141410000001842 reads START C, FNC1, 00, 00, 61 and so on. An ECO that forces
+       0x1D and the write enable at the text entry that the length points to, but leaves the length's
+       next state as it was, lets the next value 00 write ``0`` ``0`` over the GS; with shifting storage
+       the length stays at 20 and the last digit is lost. The 30-character reject (``active``) has the
+       same gap, and an edit at a flop's D pin escapes its synchronous reset. Equivalence would fail only
+       after routing.
+     - high
+     - The edit list comes from a register-by-register comparison of the release 1.1 netlist with the
+       synthesized patched RTL. The registers whose next state differs are the text, the length,
+       ``active`` and ``last_value`` (which the 30-character reject keeps). The edits change the shared
+       signals ahead of all of them (``raw_added0`` and the first character's bits, ``flow/eco_edits.tcl``),
+       so that every register's reset and enable logic still acts, and the edited netlist is proved
+       equal to the patched synthesis before routing.
+     - The proof of the edited netlist (``make eco-proof``, strict, register by register) on both
+       revisions; the sign-off ``equiv`` and ``rtl`` checks of both ECO layouts.
+   * - DR-13
+     - Label (01)09506000134352(17)261231(10)1234 is START C, FNC1 and 15 values of set C, 30 digits, read
+       by release 1.1. With the first-position FNC1 reported as GS it has 31 characters and is rejected,
+       so a label that worked stops reading.
+     - medium
+     - The first value after the start gives no character when it is FNC1, as in release 1.1 and as the
+       GS1 convention sends it. Only later FNC1 give GS.
+     - ``tests/unit/fnc1`` (``make eco-unit``): that label in both directions gives its 30 digits, and a
+       label whose separator takes it to 31 characters gives no result, on the release 1.2 decoder; the
+       release 1.1 decoder reads the second one. These labels are 211 and 222 modules long and fit no
+       128 x 128 tile, so the block bench's case set ``fnc1`` holds short labels only.
+   * - DR-14
+     - For the SSCC above the check value is (105 + 102 + 4 x 61 + 5 x 41 + 6 x 41 + 10 x 18 + 11 x 42) mod
+       103 = 102. The decoder learns that the last value was the check only when STOP arrives, so a
+       compare on the last-value register gated only by "a value arrived" writes a trailing 0x1D, and
+       three lines agree on the wrong string.
+     - medium
+     - The FNC1 condition is gated as the RTL's interpretation of a value is: the edits act on the
+       signals of the interpretation itself, which commit only when the next value is neither STOP nor an
+       error.
+     - ``tests/unit/fnc1``: the SSCC in both directions gives exactly its 20 digits. The block bench's
+       ``+test=fnc1`` reads a short label with check value 102 in both directions (tiles 0 and 1).
+   * - DR-15
+     - START A, value 93 (a literal GS in set A), then digits decodes to the same string as a GS1-128
+       symbol whose first FNC1 gives GS, so a leading 0x1D cannot mark a string as GS1-128.
+     - low
+     - With DR-13 the first FNC1 gives no character, and release 1.2 does not mark GS1-128 strings. A
+       marker needs a header field and an RTL release.
+     - ``doc/interface.rst`` and ``doc/release.rst`` say so.

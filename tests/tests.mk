@@ -5,7 +5,7 @@ SIGNOFF_CI     = build/signoff/ci
 CI_THREADS    ?= 8
 CI_SIGNOFF_CORES ?= 6
 
-.PHONY: test test-model test-units test-function model cases
+.PHONY: test test-model test-units test-function test-eco-function model cases
 
 # The suite: every step runs, failures are tallied, and the last line counts passes and failures.
 # Three lanes run side by side on about 15 cores: sign-off's function group, the flow to placement
@@ -30,7 +30,9 @@ test:
 	    scan-leak-bad  "$(MAKE) --no-print-directory scan-leak-bad" \
 	    reset-x        "$(MAKE) --no-print-directory xprop-sim" \
 	    reset-x-bad    "$(MAKE) --no-print-directory xprop-sim-bad" \
-	    mutant-proofs  "$(MAKE) --no-print-directory mutant-proofs"
+	    mutant-proofs  "$(MAKE) --no-print-directory mutant-proofs" \
+	    eco-function   "$(MAKE) --no-print-directory test-eco-function" \
+	    eco-unit       "$(MAKE) --no-print-directory eco-unit"
 
 # Proofs that two surviving mutants equal the real RTL at their units' ports, with their controls
 .PHONY: mutant-proofs
@@ -88,3 +90,7 @@ scan-leak-bad:
 	! grep -q '^BENCH PASS' $(SCAN_LEAK_DIR)/run.log
 	grep -q '^BENCH FAIL' $(SCAN_LEAK_DIR)/run.log
 	@echo "scan-leak-bad: the bench failed on the leak of scan_in"
+
+# Release 1.2: design.json and the bench of the patched copy
+test-eco-function: $(ECO_STAMP)
+	signoff run signoff/bcr_engine_eco.toml --only design,bench -j $(CI_SIGNOFF_CORES) --out $(SIGNOFF_CI)_eco
