@@ -5,7 +5,7 @@ RELEASE         ?= 1.2
 ifneq ($(words $(RELEASE)),1)
 $(error RELEASE is one word, such as 1.0, not '$(RELEASE)')
 endif
-HANDOFF_DIR      = build/handoff/$(REVISION)
+HANDOFF_DIR      = build/handoff/$(REVISION)/$(RELEASE)
 HANDOFF_THREADS ?= 2
 
 # A source folder given on the command line is read by its absolute path, which no rule of the flow
