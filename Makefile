@@ -102,6 +102,16 @@ build/picture/$(REVISION)/routed.png: $(FINAL_DEF) scripts/picture.tcl
 	mkdir -p $(dir $@)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 1 scripts/picture.tcl
 
+# The ECO around decoder 0 of a revision: its wired spare gates and their nets
+ECO_PICTURE = build/picture/$(REVISION)_eco/decoder0.png
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL_DEF) scripts/eco_picture.tcl
+	mkdir -p $(dir $@)
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$@ PICTURE_DECODER=0 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -threads 1 scripts/eco_picture.tcl
+
 clean:
 	rm -rf build/synth build/orfs build/equivalence build/picture build/scan build/xprop build/pins_bad build/checks \
 	    build/handoff build/tests build/mutant_equiv build/scan_leak \
@@ -115,6 +125,10 @@ include scripts/checks.mk
 # The README's layout pictures, reduced copies of the routed pictures of each revision (the narrow one
 # with REVISION=narrow)
 doc/images/layout.png: build/picture/base/routed.png
+	mkdir -p $(dir $@)
+	convert $< -resize 900x -colors 64 PNG8:$@
+
+doc/images/eco_%_decoder0.png: build/picture/%_eco/decoder0.png
 	mkdir -p $(dir $@)
 	convert $< -resize 900x -colors 64 PNG8:$@
 
@@ -139,8 +153,8 @@ RESULTS_OF = $(ORFS_WORK)/results/asap7/bcr_engine/$(1)
 # The neighbour's pin file: the narrow revision's east pins, in order, the same in both releases
 .PHONY: compare-east-pins
 compare-east-pins:
-	diff <(tail -n +2 build/handoff/narrow/bcr_engine_narrow_1.1_east_pins.txt) \
-	     <(tail -n +2 build/handoff/narrow/bcr_engine_narrow_1.2_east_pins.txt)
+	diff <(tail -n +2 build/handoff/narrow/1.1/bcr_engine_narrow_1.1_east_pins.txt) \
+	     <(tail -n +2 build/handoff/narrow/1.2/bcr_engine_narrow_1.2_east_pins.txt)
 	@echo "east pins: release 1.2 keeps release 1.1's order and places"
 
 .PHONY: signoff release-signoff

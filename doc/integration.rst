@@ -50,8 +50,7 @@ pin that differs. For the neighbour, the hand-off of each revision carries the e
 their layers and heights as a generated file, ``bcr_engine_REVISION_RELEASE_east_pins.txt``, which
 ``flow/handoff_pins.tcl`` writes from the final DEF.
 
-The hand-off views of each revision are collected in ``build/handoff/base/`` and
-``build/handoff/narrow/``.
+The hand-off views of each revision and release are collected in ``build/handoff/REVISION/RELEASE/``.
 
 Clocks and resets
 -----------------
@@ -141,19 +140,33 @@ whose outputs are open: ``spare_N_INVx4``, ``spare_N_INVx2``, ``spare_N_NAND2x2`
 ``spare_N_AOI22x1``, ``spare_N_OAI22x1``, ``spare_N_AO22x2`` and ``spare_N_BUFx4``, all of the L threshold
 and marked dont_touch. There is no spare flip-flop.
 
+Code 128 strings
+----------------
+
+Release 1.2 reports every Code 128 FNC1 after the first value of a symbol as the character GS (0x1D), so
+that software can split a GS1-128 label into its element strings at each GS. The leading FNC1 still
+gives no character, so a label without separators gives the same string as in release 1.1. A GS counts
+toward the 30 characters, and a label whose string with separators is longer is not read. A string is
+not marked as GS1-128: software that needs to know must tell it from the content, for example from the
+application identifiers. Release 1.1 dropped every FNC1. :doc:`interface` and :doc:`spec/decode` give
+the rule with examples. Nothing else at the ports or registers changes.
+
 Hand-off views
 --------------
 
 ``make REVISION=base handoff`` (or ``narrow``) collects the views of a revision in
-``build/handoff/REVISION/``, and ``make check-views`` checks them. Every file is named for the revision and
-the release, which the make variable ``RELEASE`` sets (1.1 by default), so the base views of release 1.1
-are ``bcr_engine_base_1.1.*``. Each view carries the same words, ``bcr_engine base release 1.1``, in its
+``build/handoff/REVISION/RELEASE/``, and ``make check-views`` checks them. Every file is named for the
+revision and the release, which the make variable ``RELEASE`` sets (1.2 by default), so the base views
+of release 1.2 are ``bcr_engine_base_1.2.*``. Release 1.2's views come from the ECO layout of the
+revision (``build/orfs/results/asap7/bcr_engine/REVISION_eco/``), and ``RELEASE=1.1`` writes release
+1.1's from the release 1.1 layout, which the frozen tree still builds. Release 1.2 is current. Each view
+carries the same words, ``bcr_engine base release 1.2``, in its
 header as well: in the first comment line of the LEF, the SDCs and the east pin list, in a ``//`` line on
 top of the netlist and the SPEF, in the ``comment`` attribute of each Liberty library, and as the GDS
 library name. The cell is ``bcr_engine`` in every view, whatever the revision.
 
 In the table, ``NAME`` stands for ``bcr_engine_REVISION_RELEASE``. Each file is its own make target (for
-example ``make build/handoff/base/bcr_engine_base_1.1.lef``), built by the script named in the table, all
+example ``make build/handoff/base/1.2/bcr_engine_base_1.2.lef``), built by the script named in the table, all
 of which are in ``flow/``.
 
 ============  ==========================  ==========================  =====================================================

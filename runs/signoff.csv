@@ -33,3 +33,20 @@ bcr_engine_narrow,setup_slack_ns,0.061883
 bcr_engine_narrow,synth_cells,56174
 bcr_engine_narrow,timed_endpoints,72574
 bcr_engine_narrow,wire_length_um,462818
+bcr_engine_eco,bench_lines_per_lane,5
+bcr_engine_eco,bench_scan_cycles,1973
+bcr_engine_eco,cell_area_um2,12428.7
+bcr_engine_eco,core_area_um2,40808.8
+bcr_engine_eco,cycles_per_lane_line,394.6
+bcr_engine_eco,die_area_um2,41710.9
+bcr_engine_eco,excepted_endpoints,2430
+bcr_engine_eco,exceptions,18
+bcr_engine_eco,hold_slack_ns,0.011086
+bcr_engine_eco,max_delays_ns,1
+bcr_engine_eco,multicycles,3
+bcr_engine_eco,period_ns,1
+bcr_engine_eco,power_mw,32.488
+bcr_engine_eco,setup_slack_ns,0.049284
+bcr_engine_eco,synth_cells,56615
+bcr_engine_eco,timed_endpoints,72574
+bcr_engine_eco,wire_length_um,396543
