@@ -50,16 +50,17 @@ $(ECO_EDITED): $(ECO_POINTS) flow/eco_edits.tcl flow/eco_netlist.tcl
 	    test $${PIPESTATUS[0]} -eq 0
 
 # Register by register, with scan held off and the scan outputs taken off both sides. The job runs in
-# the real folder, since the checker refuses paths through a link.
-$(ECO_PROOF): $(ECO_EDITED) $(ECO_SYNTH_NETLIST)
-	rm -rf $(ECO_REV_DIR)/proof
-	mkdir -p $(ECO_REV_DIR)/proof/in
+# the real folder, since the checker refuses paths through a link. $(1) is the netlist proved against the
+# synthesized patched RTL, $(2) the job's folder.
+define ECO_PROOF_JOB
+	rm -rf $(2)
+	mkdir -p $(2)/in
 	$(GATESYN) ref --top bcr_engine $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
-	    -o $(ECO_REV_DIR)/proof/in/reference.v $(ECO_RTL) > $(ECO_REV_DIR)/proof/reference.log 2>&1
+	    -o $(2)/in/reference.v $(ECO_RTL) > $(2)/reference.log 2>&1
 	perl -0pe 's/,\s*scan_out\);/);/; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
-	    $(ECO_SYNTH_NETLIST) > $(ECO_REV_DIR)/proof/in/synthesized.v
+	    $(ECO_SYNTH_NETLIST) > $(2)/in/synthesized.v
 	perl -0pe 's/\n\s*scan_out,//; s/,\s*scan_out\)/)/; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
-	    $(ECO_EDITED) > $(ECO_REV_DIR)/proof/in/edited.v
+	    $(1) > $(2)/in/edited.v
 	printf '%s\n' \
 	    "input_paths:" "  - ['in/synthesized.v', 'in/reference.v.boxes']" "  - ['in/edited.v', 'in/reference.v.boxes']" \
 	    "verilog_design1_top: bcr_engine" "verilog_design2_top: bcr_engine" \
@@ -67,9 +68,23 @@ $(ECO_PROOF): $(ECO_EDITED) $(ECO_SYNTH_NETLIST)
 	    "registers: paired" "clock_gates: as_enables" "clock: [clk, hclk]" "control_rule: off" \
 	    "constants: {scan_en: 0, scan_mode: 0}" \
 	    "budget_wall_s: 1200" "threads: $(FLOW_THREADS)" "report_json: report.json" "log_file: eqcheck.log" \
-	    > $(ECO_REV_DIR)/proof/job.yaml
+	    > $(2)/job.yaml
+endef
+
+$(ECO_PROOF): $(ECO_EDITED) $(ECO_SYNTH_NETLIST)
+	$(call ECO_PROOF_JOB,$(ECO_EDITED),$(ECO_REV_DIR)/proof)
 	cd $$(realpath $(ECO_REV_DIR)/proof) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 	grep 'Verdict: EQUIVALENT' $(ECO_REV_DIR)/proof/run.log
+
+# The control of the proof: the unedited release 1.1 netlist against the same patched RTL must be found
+# different, with the FNC1 registers named, or the proof is not seen to fail on a bad input.
+.PHONY: eco-proof-control
+eco-proof-control: $(ECO_SYNTH_NETLIST)
+	$(call ECO_PROOF_JOB,$(ORFS_RESULTS)/6_final.v,$(ECO_REV_DIR)/proof_control)
+	cd $$(realpath $(ECO_REV_DIR)/proof_control) && { $(EQCHECK) --config job.yaml > run.log 2>&1; echo "exit $$?" >> run.log; }
+	grep 'Verdict: NOT-EQUIVALENT' $(ECO_REV_DIR)/proof_control/run.log
+	grep -o 'points that differ.*(.*): g_direction\[.\]\.u_dec_code128\.[a-z_]*' $(ECO_REV_DIR)/proof_control/run.log
+	@echo "eco proof control: release 1.1's netlist is found different from the patched RTL, as it must be"
 
 $(ECO_FILL_ODB): $(ECO_PROOF) flow/eco_route.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REV_DIR)/reports
