@@ -175,6 +175,8 @@ signoff:
 	    reset-x           "$(MAKE) --no-print-directory xprop-sim" \
 	    eco-reset-x       "$(MAKE) --no-print-directory eco-src xprop-sim XPROP_RTL='$(ECO_RTL)' XPROP_DIR=build/xprop/eco" \
 	    eco-unit          "$(MAKE) --no-print-directory eco-unit" \
+	    base-eco-proof-control   "$(MAKE) --no-print-directory REVISION=base eco-proof-control" \
+	    narrow-eco-proof-control "$(MAKE) --no-print-directory REVISION=narrow eco-proof-control" \
 	    $(foreach layout,base narrow base_eco narrow_eco, \
 	        $(subst _,-,$(layout))-checks "$(MAKE) --no-print-directory REVISION=$(firstword $(subst _, ,$(layout))) \
 	            check-layout LAYOUT_DIR=$(call RESULTS_OF,$(layout)) CHECKS_DIR=build/checks/$(layout)") \
