@@ -152,10 +152,24 @@ RESULTS_OF = $(ORFS_WORK)/results/asap7/bcr_engine/$(1)
 
 # The neighbour's pin file: the narrow revision's east pins, in order, the same in both releases
 .PHONY: compare-east-pins
+EAST_PINS_OLD ?= build/handoff/narrow/1.1/bcr_engine_narrow_1.1_east_pins.txt
+EAST_PINS_NEW ?= build/handoff/narrow/1.2/bcr_engine_narrow_1.2_east_pins.txt
 compare-east-pins:
-	diff <(tail -n +2 build/handoff/narrow/1.1/bcr_engine_narrow_1.1_east_pins.txt) \
-	     <(tail -n +2 build/handoff/narrow/1.2/bcr_engine_narrow_1.2_east_pins.txt)
+	test -s $(EAST_PINS_OLD) && test -s $(EAST_PINS_NEW)
+	diff <(tail -n +2 $(EAST_PINS_OLD)) <(tail -n +2 $(EAST_PINS_NEW))
 	@echo "east pins: release 1.2 keeps release 1.1's order and places"
+
+# Its bad input: two pins exchanged in the newer list, which the comparison must refuse
+.PHONY: compare-east-pins-bad
+compare-east-pins-bad:
+	mkdir -p build/pins_bad/east
+	printf '%s\n' '# bcr_engine narrow release 1.1' '# pin layer y' 'res_valid M5 10.000' 'res_ready M5 12.000' \
+	    > build/pins_bad/east/old.txt
+	printf '%s\n' '# bcr_engine narrow release 1.2' '# pin layer y' 'res_ready M5 10.000' 'res_valid M5 12.000' \
+	    > build/pins_bad/east/new.txt
+	! $(MAKE) --no-print-directory compare-east-pins EAST_PINS_OLD=build/pins_bad/east/old.txt \
+	    EAST_PINS_NEW=build/pins_bad/east/new.txt
+	@echo "compare-east-pins-bad: the comparison refused two exchanged pins"
 
 .PHONY: signoff release-signoff
 release-signoff:

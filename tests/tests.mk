@@ -26,6 +26,7 @@ test:
 	    floorplan-bad  "$(MAKE) --no-print-directory check-floorplan-bad" \
 	    layout-bad     "$(MAKE) --no-print-directory check-layout-bad" \
 	    pins-bad       "$(MAKE) --no-print-directory compare-pins-bad" \
+	    east-pins-bad  "$(MAKE) --no-print-directory compare-east-pins-bad" \
 	    views-bad      "$(MAKE) --no-print-directory check-views-bad" \
 	    scan-leak-bad  "$(MAKE) --no-print-directory scan-leak-bad" \
 	    reset-x        "$(MAKE) --no-print-directory xprop-sim" \
