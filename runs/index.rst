@@ -126,3 +126,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - 0 (base: 2 gcell edges over the adjusted capacity, with free tracks)
      - 0
      - 12,429 (base), 12,346 (narrow)
+   * - :doc:`13 ECO of both revisions <2026-12-21-13-eco>`
+     - ``064b398``
+     - release 1.2 as a metal-only ECO on both release 1.1 databases: 46 spare gates rewired per revision, proof before routing, 0 DRC; base ECO sign-off SIGNOFF PASS (29 passed), no cell added, removed, moved or resized
+     - +49.3 (base, sign-off); through the edit points +123.5 (base), +58.9 (narrow), flow report
+     - 0
+     - +11.1 (base), fast corner
+     - 0
+     - 0
+     - 12,429 (base), 12,346 (narrow), unchanged
