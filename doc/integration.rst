@@ -77,7 +77,10 @@ narrow    fast    168.2 ps           166.3 ps, skew 16.9  68.4 ps             68
 
 The figures are mean arrivals after the clock pin, from ``make check-layout`` on the final layouts of
 release 1.1 (run 12). Release 1.0's were 283.3 ps (base) and 290.2 ps (narrow) at the ``clk`` port
-registers at the slow corner (run 07, which its release layouts repeat exactly). The SDCs of the
+registers at the slow corner (run 07, which its release layouts repeat exactly). Release 1.2 keeps
+release 1.1's clock tree: on its ECO layouts the same check gives the same figures within 0.1 ps (base
+``clk`` port registers 300.2 ps, skew 33.8 ps; narrow 289.3 ps, skew 24.7 ps at the slow corner; the fast
+corner's figures are the table's), so the SoC's balance does not change between the two. The SDCs of the
 hand-off refer each budget to a register near that mean, and the timing models carry the same delays.
 
 ``rst_n`` may be asserted at any time. The block synchronizes both its assertion and its release, so the
@@ -139,6 +142,10 @@ on a grid over the core clear of the macros (``flow/spares.tcl``). Each group is
 whose outputs are open: ``spare_N_INVx4``, ``spare_N_INVx2``, ``spare_N_NAND2x2``, ``spare_N_NOR2x2``,
 ``spare_N_AOI22x1``, ``spare_N_OAI22x1``, ``spare_N_AO22x2`` and ``spare_N_BUFx4``, all of the L threshold
 and marked dont_touch. There is no spare flip-flop.
+
+Release 1.2 uses 46 of the 1,296 spare gates in each revision, 23 for each Code 128 decoder, in six
+groups per decoder in the base and seven or eight in the narrow revision (:doc:`release` lists them).
+Those gates are wired and no longer free; every other spare cell stays as release 1.1 placed it.
 
 Code 128 strings
 ----------------
