@@ -203,7 +203,9 @@ patched copy (``eco/design.json``), and ``tests/unit/fnc1`` is the Code 128 deco
        so that every register's reset and enable logic still acts, and the edited netlist is proved
        equal to the patched synthesis before routing.
      - The proof of the edited netlist (``make eco-proof``, strict, register by register) on both
-       revisions; the sign-off ``equiv`` and ``rtl`` checks of both ECO layouts.
+       revisions, and its control on release 1.1's unedited netlist, which is found different at the
+       Code 128 text registers (``make eco-proof-control``); the sign-off ``equiv`` and ``rtl`` checks
+       of both ECO layouts (run 14).
    * - DR-13
      - Label (01)09506000134352(17)261231(10)1234 is START C, FNC1 and 15 values of set C, 30 digits, read
        by release 1.1. With the first-position FNC1 reported as GS it has 31 characters and is rejected,

@@ -123,11 +123,15 @@ Release  Revision  Workload power  Block drop     SoC share, VDD  SoC share, VSS
 1.0      narrow    56.5 mW         2.60% / 1.89%  0.40%           1.11%
 1.1      base      32.5 mW         1.49% / 1.01%  1.51%           1.99%
 1.1      narrow    32.7 mW         1.55% / 1.12%  1.45%           1.88%
+1.2      base      32.5 mW         1.49% / 1.01%  1.51%           1.99%
+1.2      narrow    32.7 mW         1.55% / 1.12%  1.45%           1.88%
 =======  ========  ==============  =============  ==============  ==============
 
-Both revisions sit on the same bump sites, so with release 1.1 the SoC's grid may drop at most 1.45%
-of the supply on VDD and 1.88% on VSS up to the bumps, against 0.40% and 1.11% with release 1.0. The
-figures are the sign-off command's static analysis in runs 07 (release 1.0) and 12 (release 1.1). A bump
+Both revisions sit on the same bump sites, so with release 1.1 or 1.2 the SoC's grid may drop at most
+1.45% of the supply on VDD and 1.88% on VSS up to the bumps, against 0.40% and 1.11% with release 1.0.
+The figures are the sign-off command's static analysis in runs 07 (release 1.0), 12 (release 1.1) and 14
+(release 1.2, where release 1.1 gave run 12's figures again). The ECO of release 1.2 moves neither
+figure at the analysis' resolution. A bump
 map with other sites or a wider pitch needs a new analysis of the block.
 
 The SRAM power in the analysis is an estimate on abstract models: 1.5 mW for each tile bank and 1.0 mW for
@@ -143,7 +147,7 @@ whose outputs are open: ``spare_N_INVx4``, ``spare_N_INVx2``, ``spare_N_NAND2x2`
 ``spare_N_AOI22x1``, ``spare_N_OAI22x1``, ``spare_N_AO22x2`` and ``spare_N_BUFx4``, all of the L threshold
 and marked dont_touch. There is no spare flip-flop.
 
-Release 1.2 uses 46 of the 1,296 spare gates in each revision, 23 for each Code 128 decoder, in six
+Release 1.2 uses 46 of the 1,152 spare gates in each revision, 23 for each Code 128 decoder, in six
 groups per decoder in the base and seven or eight in the narrow revision (:doc:`release` lists them).
 Those gates are wired and no longer free; every other spare cell stays as release 1.1 placed it.
 

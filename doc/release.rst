@@ -1,6 +1,159 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``bcr_engine`` reports a Code 128 FNC1 after the first value of a symbol as the group
+separator GS (0x1D), so that the SoC's software can split a GS1-128 label into its element strings. In
+release 1.1 every FNC1 gave no character, and batch 10 ``LOT42`` followed by expiry 17 read as one run,
+``10LOT4217...``. The change ships as a metal-only ECO on the routed release 1.1 databases of both
+revisions: no cell is added, removed, moved or resized, 46 of the 1,152 spare gates that release 1.1
+placed are rewired in each revision, and only the touched nets are routed again. The frozen tree
+(RTL at ``c9d95e6``, scripts, bench and case sets) is unchanged and still builds release 1.1.
+
+The rule
+~~~~~~~~
+
+An FNC1 that the decoder interprets as a data value, other than the first value after the start
+character, adds one character 0x1D, like a one-character value of code set A or B, in code sets A, B and
+C and after SHIFT. The first-position FNC1 still gives no character (DR-13), so a label without
+separators gives its release 1.1 string. The check character is never interpreted, so a check value of
+102 adds nothing (DR-14). Each GS counts toward the 30 characters, and a label whose string with its
+separators is longer is not read. Release 1.2 does not mark a string as GS1-128 (DR-15): a leading GS
+cannot tell it from a set A symbol that encodes value 93, and a marker would need a header field and an
+RTL release. :doc:`spec/decode` gives the rule with examples, :doc:`interface` the consequence for
+software.
+
+The ECO
+~~~~~~~
+
+- **Patches, not edits of the frozen tree.** ``eco/rtl.patch`` changes ``bcr_dec_code128.sv``;
+  ``eco/model.patch``, ``eco/bench.patch`` and ``eco/cases.patch`` change the model, add the bench's
+  test ``fnc1`` and its case set, and change only the expected results that FNC1 changes. ``make``
+  applies them to a copy under ``build/eco/src``, which ``eco/design.json`` describes for sign-off. The
+  copy is synthesized with the frozen synthesis script.
+- **Edit list** (DR-12). The register-by-register comparison of the release 1.1 netlist with the
+  patched synthesis names the text registers, the length, ``active`` and ``last_value``.
+  ``scripts/eco_points.py`` finds, by simulation signatures in the release 1.1 netlist, the nets ahead of
+  them that carry the decoder's interpretation of a value (``commit``, ``raw_added0``, the first
+  character's seven bits). ``flow/eco_edits.tcl`` builds ``fnc1 = (last_value == 102) & (char_count !=
+  1)`` and changes those nets: ``raw_added0`` ORs in ``fnc1``, bits 0, 2, 3 and 4 of the character are set
+  and bits 1 and 6 cleared when ``commit`` and ``fnc1`` hold. The registers' own enable and synchronous
+  reset logic is untouched, and the condition is gated by ``commit``, as the RTL gates the
+  interpretation of a value (DR-14).
+- **Spare gates.** 23 per decoder, from the nearest groups to each gate's input drivers:
+
+  ========  ================================  ==========================  ============
+  Revision  Decoder 0 groups                  Decoder 1 groups            Nets touched
+  ========  ================================  ==========================  ============
+  Base      60, 61, 62, 75, 76, 90            58, 59, 72, 73, 74, 87      98
+  Narrow    66, 79, 80, 81, 94, 95, 109, 110  29, 30, 40, 41, 51, 62, 63  101
+  ========  ================================  ==========================  ============
+
+  Each decoder takes six AO22x2 (the AND that gives ``fnc1``, the OR into ``raw_added0`` and the four
+  set bits), four NOR2 and six NAND2 functions (the compares of ``last_value`` with 102 and of
+  ``char_count`` with 1, and the two cleared bits; an OAI22x1 with its inputs joined in pairs stands for a NAND2
+  three times in the base, where the choice, which charges such an alternate way 15 um, still found it
+  nearer than a free NAND2x2), one AOI22x1, five inverters (one of them
+  an INVx2 in the base) and one BUFx4, which drives a copy of ``fnc1`` to the character's gates.
+
+- **Proof before routing.** ``make eco-proof`` proves the edited netlist equal to the patched synthesis,
+  register by register in strict mode; its control, release 1.1's unedited netlist, is found different at
+  the Code 128 text registers (``make eco-proof-control``).
+- **Routing.** The router routes only the touched nets, globally and in detail, on the routed release
+  1.1 database (``flow/eco_route.tcl``), and the stock flow writes the GDS and final reports as the flow
+  variant ``REVISION_eco``. The sign-off configurations ``signoff/bcr_engine_eco.toml`` and
+  ``signoff/bcr_engine_narrow_eco.toml`` compare each ECO layout with its release 1.1 database (base
+  layers, ports, pins, pin order, outline, clock tree) and hold the goals ``cells_added``,
+  ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0.
+
+Tests
+~~~~~
+
+The bench patch adds the test ``fnc1`` (``+test=fnc1``) with its case set, short GS1-128 labels that fit
+a tile: separators in code sets A, B and C, after a change to set B and after SHIFT, a leading FNC1
+alone, a check value of 102 in both directions, and the worst orientation. It changes the expected
+results of the existing sets only where FNC1 changes them; no check is removed. The design review's
+findings DR-12 to DR-15 each have their cover in :doc:`design_review`. The 30-digit label of DR-13 and
+the SSCC of DR-14 are 211 and 222 modules long and fit no 128 x 128 tile, so the unit bench
+``tests/unit/fnc1`` (``make eco-unit``) reads them at the Code 128 decoder's ports: 17 cases pass on
+the release 1.2 decoder, and the release 1.1 decoder fails the 12 that it reads otherwise.
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``make release-signoff`` in a fresh clone of commit ``356ef22``, with an empty build folder and beside
+the project's locked limits, built both release 1.1 layouts and both ECO layouts and gave SIGNOFF PASS
+under the sign-off command's release bars for all four configurations (run 14). All 28 steps of ``make
+signoff`` passed in 103 minutes: the four layouts' scan shift, layout and clock checks, the four-state
+simulation of the frozen RTL and of the patched copy, the FNC1 unit bench, the proof's control on both
+revisions, the pin comparison of both releases, the hand-off views of both releases and revisions, and
+the east pin files of the two releases. The figures are the sign-off command's, with its own extraction
+and 5% OCV, at the worst mode of each corner:
+
+==============================================  ==================  ==================  ==================  ==================
+Target (specification, or goal of the release)  Base 1.1            Base 1.2            Narrow 1.1          Narrow 1.2
+==============================================  ==================  ==================  ==================  ==================
+Setup slack at SS / FF                          +49.4 / +167.3 ps   +49.3 / +168.7 ps   +61.9 / +175.9 ps   +59.9 / +176.2 ps
+Hold slack at SS / FF                           +18.3 / +11.1 ps    +18.3 / +11.1 ps    +34.4 / +11.9 ps    +34.4 / +11.9 ps
+Port-register skew, at most 50 ps               10.1 ps             9.9 ps              7.8 ps              7.8 ps
+Workload power, at most 40 mW (goal)            32.5 mW             32.5 mW             32.7 mW             32.7 mW
+Static IR drop VDD / VSS, at most 2.0% (goal)   1.49% / 1.01%       1.49% / 1.01%       1.55% / 1.12%       1.55% / 1.12%
+Utilization, base 50% and narrow 56%            50.22%              50.22%              55.98%              55.98%
+Cells added, removed, moved, resized (goal: 0)  n/a                 0, 0, 0, 0          n/a                 0, 0, 0, 0
+Nets rerouted (recorded)                        n/a                 99                  n/a                 106
+Routed wire                                     395.4 mm            396.5 mm            462.8 mm            464.0 mm
+Coverage, lines and branches, 90%               94.3%, 91.4%        95.0%, 92.4%        94.3%, 91.4%        95.0%, 92.4%
+Mutants caught, 85% of 30 and 70% of 20         27 of 30, 17 of 20  27 of 30, 17 of 20  27 of 30, 17 of 20  27 of 30, 17 of 20
+==============================================  ==================  ==================  ==================  ==================
+
+The sign-off ``frozen`` check finds no change of base layers, ports, pins, pin order, outline or clock
+tree against release 1.1 in either ECO layout. Of the nets rerouted, 98 (base) and 101 (narrow) are
+those the ECO script touched; the rest are 1 and 5 nets whose routes the detailed router moved at pins
+next to the rewired spares, in the narrow revision the clock leaf net ``clknet_leaf_40_clk`` among them,
+whose drop to one pin moved by about 0.1 um. Power and IR drop are release 1.1's to the figures
+given (base 32.488 mW in both, narrow 32.666 against 32.665 mW).
+
+The ECO's worst paths are those through the edit points. ``make eco-timing`` gives the worst slack
+through each point before and after, with the flow's parasitics (run 13). The worst of each revision,
+setup at SS:
+
+=========================  =========  =========  ==========  ==========
+Point                      Base 1.1   Base 1.2   Narrow 1.1  Narrow 1.2
+=========================  =========  =========  ==========  ==========
+decoder 0 ``commit``       +222.6 ps  +123.5 ps  +176.7 ps   +58.9 ps
+decoder 0 ``char_first2``  +259.1 ps  +123.5 ps  +224.1 ps   +58.9 ps
+decoder 0 ``raw_added0``   +285.9 ps  +173.7 ps  +251.2 ps   +132.8 ps
+decoder 1 ``raw_added0``   +280.6 ps  +171.6 ps  +230.1 ps   +118.3 ps
+=========================  =========  =========  ==========  ==========
+
+The worst, +58.9 ps in the narrow revision, runs from decoder 0's ``commit`` driver to the AO22 of
+``char_first2`` in spare group 95, about 21 um east of it. The least hold slack through the points at
+the fast corner rose from +47.9 to +64.0 ps in the base and from +59.1 to +76.5 ps in the narrow
+revision. The block's worst setup path is not an ECO path in either revision: in the sign-off run it is
+the tile link input ``tile_valid`` to ``u_tile_rx.link_beat[1]`` in both releases, with the same cells
+and delays. Its 2.0 ps loss in the narrow revision comes from the clock arrival at which the sign-off
+run starts the input's budget, taken at ``u_tile_store.g_bank[2].address_q[6]`` (310.3 ps) in release
+1.1 and at ``u_vote.key[113]`` (312.4 ps) in release 1.2.
+
+Known limitations of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 below still hold. In addition:
+
+- A GS1-128 string is not marked as such (DR-15); software tells it from the content.
+- A label whose string with separators exceeds 30 characters, which release 1.1 read without them, is
+  not read.
+- The block bench reads only labels that fit a tile; the long labels of DR-13 and DR-14 are read by the
+  unit bench at the decoder's ports, not through the whole engine.
+- 46 spare gates per revision are used; 1,106 of the 1,152 spare gates remain for later changes.
+
+Release 1.1 stays buildable from this tree: ``make REVISION=base layout`` (and ``narrow``) builds its
+layouts from the frozen RTL, and ``make REVISION=base RELEASE=1.1 handoff`` writes its views to
+``build/handoff/base/1.1/``. ``signoff/bcr_engine.toml`` and ``signoff/bcr_engine_narrow.toml`` sign it
+off, and ``make release-signoff`` runs them beside the release 1.2 configurations.
+
 Release 1.1
 -----------
 

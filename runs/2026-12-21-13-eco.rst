@@ -1,5 +1,5 @@
 Run 13: release 1.2 as a metal-only ECO of both revisions, and the base ECO's sign-off
-=====================================================================================
+======================================================================================
 
 Release 1.2 reports a Code 128 FNC1 after the first value as GS (0x1D). The RTL change is
 ``eco/rtl.patch``, applied to a copy of the frozen tree under ``build/eco/src`` and synthesized with the
@@ -92,8 +92,8 @@ decoder 1 ``raw_added0``            280.6          171.6          230.1         
 decoder 1 ``commit``                238.3          186.4          159.8           99.0
 ==================================  =============  =============  ==============  ==============
 
-Hold through the points rose at both corners (the worst at FF: base 47.9 to 64.0 ps, narrow 59.1 to
-76.5 ps), since each edit adds a gate. The narrow revision's worst point is the AO22 of decoder 0's
+The least hold slack through the points at the fast corner rose (base 47.9 to 64.0 ps, narrow 59.1 to
+76.5 ps), since each edit adds a gate on the paths into the registers. The narrow revision's worst point is the AO22 of decoder 0's
 ``char_first2`` in group 95, at (204.3, 75.1) um, which the ``commit`` driver at (182.8, 73.7) um reaches
 (+58.9 ps, the same path through ``commit``); ``commit`` already had the least slack of decoder 0 there
 in release 1.1 (+176.7 ps against +222.6 ps in the base), and the ECO took about 118 ps of it in the

@@ -135,3 +135,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - 0
      - 0
      - 12,429 (base), 12,346 (narrow), unchanged
+   * - :doc:`14 release 1.2 <2026-12-21-14-release>`
+     - ``356ef22``
+     - both releases of both revisions from a clean clone with the release bars; SIGNOFF PASS for all four configurations, 28 of 28 own steps; no cell added, removed, moved or resized, 99 (base) and 106 (narrow) nets rerouted
+     - +49.3 (base), +59.9 (narrow), release 1.2
+     - 0
+     - +11.1 (base), +11.9 (narrow), fast corner
+     - 0
+     - 0
+     - 12,429 (base), 12,346 (narrow), as release 1.1

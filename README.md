@@ -10,41 +10,53 @@ outline and a narrow one whose east strip goes to the neighbouring block.
 
 ![Routed base revision](doc/images/layout.png)
 
-**Status.** Release 1.1 is signed off in both revisions. `make release-signoff` from a clean clone of
-commit `559ef09` (run 12, `runs/2026-12-21-12-release.rst`) gave SIGNOFF PASS under the sign-off
-command's release bars for the base and for the narrow revision, with the locked limits compared, and
-every own check passed (12 of 12 steps, 52 minutes). Release 1.1 gates the clocks of the tile banks
-and edge lists, which brings the workload power from 56.3 to 32.5 mW and the static drop below 2.0% per
-rail; the release note (`doc/release.rst`) gives what changed and why. The RTL is frozen at commit `c9d95e6`. `signoff/pending`
-is empty. The integration notes are `doc/integration.rst`.
+**Status.** Release 1.2 is signed off in both revisions. `make release-signoff` from a clean clone of
+commit `356ef22` (run 14, `runs/2026-12-21-14-release.rst`) gave SIGNOFF PASS under the sign-off
+command's release bars for all four configurations, release 1.1 and release 1.2 of the base and of the
+narrow revision, with the locked limits compared, and every own check passed (28 of 28 steps,
+103 minutes). Release 1.2 reports a Code 128 FNC1 after the first value as GS (0x1D), so that
+software can split GS1-128 element strings. It is a metal-only ECO on the routed release 1.1 databases:
+46 spare gates rewired in each revision, no cell added, removed, moved or resized, 99 nets rerouted in
+the base and 106 in the narrow revision. The release note (`doc/release.rst`) gives the method and
+the figures against release 1.1, and the integration notes (`doc/integration.rst`) the rule for
+software. The pictures `doc/images/eco_base_decoder0.png` and `doc/images/eco_narrow_decoder0.png` show
+the rewired spare gates and their nets around decoder 0. The frozen tree (RTL at commit `c9d95e6`, scripts, testbench and case sets) is unchanged;
+release 1.2's changes are patches in `eco/` applied to a copy under `build/eco/src`. `signoff/pending`
+is empty.
 
-Release 1.0 (RTL `d963505`) stays buildable: clone the repository, `git checkout 746ee02`, and run
-`make release-signoff` in that clone (run 09, `runs/2026-12-21-09-release.rst`).
+Release 1.1 is built from the same tree: `make REVISION=base layout` (and `narrow`) gives its layouts,
+`make REVISION=base RELEASE=1.1 handoff check-views` its views in `build/handoff/base/1.1/`, and
+`signoff/bcr_engine.toml` and `signoff/bcr_engine_narrow.toml` sign it off (both in `make
+release-signoff`). Release 1.0 (RTL `d963505`) stays buildable: clone the repository, `git checkout
+746ee02`, and run `make release-signoff` in that clone (run 09, `runs/2026-12-21-09-release.rst`).
 
 ## Targets and results
 
-All figures are from run 12 (release 1.1). Slack is the sign-off command's, with its own extraction and
-5% OCV, in both modes at the slow and fast corners; the worst mode is given.
+All figures are from run 14. Slack is the sign-off command's, with its own extraction and 5% OCV, in
+both modes at the slow and fast corners; the worst mode is given. Release 1.1's figures, from the same
+run, equal run 12's.
 
-| Target (specification, or goal of release 1.1) | Base | Narrow |
+| Target (specification, or goal of the release) | Base 1.2 | Narrow 1.2 |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup uncertainty | setup slack +49.4 ps (SS), +167.3 ps (FF) | +61.9 ps (SS), +175.9 ps (FF) |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup uncertainty | setup slack +49.3 ps (SS), +168.7 ps (FF); release 1.1 +49.4, +167.3 | +59.9 ps (SS), +176.2 ps (FF); release 1.1 +61.9, +175.9 |
 | Hold, 8 ps uncertainty | +18.3 ps (SS), +11.1 ps (FF) | +34.4 ps (SS), +11.9 ps (FF) |
 | AHB-Lite clock 400 MHz, scan shift 100 MHz | met in both modes | met in both modes |
-| Port budgets: tile link 650 ps, result stream 450 ps, AHB, scan, clock and reset 1.0 ns | met; port registers within 10.1 ps of their mean arrival (limit 50 ps) | met; within 7.8 ps |
+| Port budgets: tile link 650 ps, result stream 450 ps, AHB, scan, clock and reset 1.0 ns | met; port registers within 9.9 ps of their mean arrival (limit 50 ps) | met; within 7.8 ps |
 | Outline 1.6:1, long east-west; die area at most 41,711 um2 | 258.336 x 161.460 um (41,711 um2) | 230.850 x 161.460 um (37,273 um2), east strip given away |
 | Utilization: base 50%, narrow 56% | 50.22% | 55.98% |
 | Signals on M1 to M7, M8 and M9 power | met (sign-off `routing`) | met |
-| Workload power at most 40 mW (goal of release 1.1) | 32.5 mW (release 1.0: 56.3 mW) | 32.7 mW (56.5 mW) |
-| Static IR drop 3% per rail; at most 2.0% (goal of release 1.1) | VDD 1.49%, VSS 1.01% at 32.5 mW (release 1.0: 2.57%, 1.88%) | VDD 1.55%, VSS 1.12% at 32.7 mW (2.60%, 1.89%) |
+| Workload power at most 40 mW (goal) | 32.5 mW, as release 1.1 | 32.7 mW, as release 1.1 |
+| Static IR drop 3% per rail; at most 2.0% (goal) | VDD 1.49%, VSS 1.01%, as release 1.1 | VDD 1.55%, VSS 1.12%, as release 1.1 |
 | SLVT at most 35% of cells | 1.86% | 2.08% |
-| North and south pins identical, east order kept | | `make compare-pins`: identical, order kept |
-| One netlist for both revisions | | sign-off `frozen`: no change of ports, logic or pin order against the base |
+| No cell added, removed, moved or resized in the ECO (goals of release 1.2) | 0, 0, 0, 0; 99 nets rerouted | 0, 0, 0, 0; 106 nets rerouted |
+| Frozen against release 1.1: base layers, ports, pins, pin order, outline, clock tree | 0 changes (sign-off `frozen`) | 0 changes |
+| North and south pins identical, east order kept | | `make compare-pins` on the ECO layouts: identical, order kept; east pin file of release 1.2 equal to release 1.1's |
+| One netlist for both revisions | | the same 46 edits on the same netlist; sign-off `equiv` and `rtl` prove each ECO layout against the patched RTL |
 | At most 600 cycles per line a lane carries, at the worst orientation | 395 (1,973 cycles over 5 lines per lane, angle 832, pitch 48) | same netlist |
-| About 50,000 cells | 56,174 at synthesis (three lanes) | same netlist |
-| Bench, coverage 90%, mutants | 15 of 15 runs, 94.3% lines, 91.4% branches, 27 of 30 and 17 of 20 mutants killed | same |
-| Clock insertion and skew (own check, SS) | `clk` 300.1 ps mean, 33.8 ps skew; `hclk` 124.9 ps, 3.4 ps | `clk` 288.5 ps, 24.6 ps; `hclk` 117.9 ps, 4.8 ps |
-| SRAM clock pins within 25 ps of their registers' mean (own check, both corners) | -19.1 to +24.0 ps at SS, 559 hold buffers at SRAM inputs (release 1.0: 1,047) | -19.2 to +21.1 ps, 909 (1,092) |
+| About 50,000 cells | 56,615 at the patched RTL's synthesis; the layout holds release 1.1's 56,174 | same |
+| Bench, coverage 90%, mutants | 12 of 12 bench runs (release 1.1's 11 and `fnc1`), 94.98% lines, 92.41% branches, 27 of 30 and 17 of 20 mutants killed | same |
+| Clock insertion and skew (own check, SS) | `clk` 300.2 ps mean, 33.8 ps skew; `hclk` 124.9 ps, 3.4 ps | `clk` 288.5 ps, 24.7 ps; `hclk` 117.9 ps, 4.8 ps |
+| SRAM clock pins within 25 ps of their registers' mean (own check, both corners) | -19.2 to +24.0 ps at SS, 559 hold buffers at SRAM inputs | -19.3 to +21.1 ps, 909 |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -52,6 +64,11 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 | Item | State |
 |---|---|
+| GS1-128 strings not marked (DR-15) | release 1.2 reports each FNC1 after the first value as GS but does not mark a string as GS1-128; a leading GS cannot tell it from a set A symbol that holds value 93. A marker needs a header field and an RTL release. Software tells GS1-128 strings from their content |
+| Long labels through the block bench (DR-13, DR-14) | the 30-digit label of DR-13 and the SSCC of DR-14 are 211 and 222 modules long and fit no 128 x 128 tile, so the block bench's `fnc1` set holds short labels (check value 102 in both directions, separators in sets A, B and C, after a change to B and after SHIFT, the worst orientation). The long labels are read by the unit bench `tests/unit/fnc1` at the Code 128 decoder's ports, not through the whole engine |
+| Labels longer than 30 characters with separators | a label whose string with its GS characters exceeds 30 characters, which release 1.1 read without them, is not read in release 1.2, as the specification's limit requires |
+| Nets the ECO's detailed route moved | beside the touched nets (98 in the base, 101 in the narrow revision), the router moved short pieces of 1 net in the base and 5 in the narrow revision at pins next to the rewired spares, among them the clock leaf net `clknet_leaf_40_clk` in the narrow revision (its drop from M7 to one pin moved by about 0.1 um). No clock net was protected from the ECO route; the sign-off `frozen` check finds the clock tree unchanged and the own clock check gives release 1.1's figures within 0.1 ps |
+| Sign-off `rtl` check | 92 (release 1.1) and 94 (release 1.2) of 51,828 compare points, registers of the resamplers among them, rest on 20,000 random cycles rather than a proof, as the check's note says; the `equiv` check and, for the ECO, the pre-route proof are full proofs |
 | Surviving mutants | 3 of 30 (lane 1's grant delay bit behind a clock-gate enable, a lost reset of a resampler valid, a Code 39 clock gate held open) and 3 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`) survive, the same six mutations as in release 1.0 (draw numbers 7, 17, 21, 90, 98, 103 since the SRAM gates added sites). The locked block bench catches none of them. Unit benches outside it now catch three (the Code 39 gate held open, the resampler valid's reset, the Code 39 candidate tile) and pass on the other three. Of these, `make mutant-proofs` proves the Code 128 and I2of5 mutants equal to the real decoders at their ports by k-induction, and the lane fetch mutant rests on reasoning and simulation (`doc/spec/decode.rst`). The equivalence checker's runs on the whole engine against the frozen RTL of release 1.0 (`make mutant-equiv`) gave no answer (run 08), and the sign-off configuration lists none as equivalent. The bars (85% and 70%) are met |
 | SRAM clock taps | a gate taps whole levels of the tree, about 45 ps apart at SS, so a macro lands up to 24 ps after its registers' mean (limit 25 ps) and the late macros take more input hold buffers (132 at each of tile banks 4 and 5 in the base, 254 at the vote SRAM in the narrow revision). A tap through a delay buffer between two levels was not tried |
 | Gated SRAM faults (DR-11) | a gate enable or `ce_in` tied to 1 changes no output of the block, so only the unit bench `tests/unit/sram_gate` catches it, not the locked block bench |
@@ -75,7 +92,8 @@ difference follows the scan chains, which keep the base's order, and a chain ord
 | `constraints/` | SDC by mode: `func` and `shift` |
 | `flow/` | floorplan, pins, power grid, scan, clock tree and layout settings for OpenROAD-flow-scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
-| `signoff/` | sign-off configurations of both revisions, the locked limits and the list of open items (`signoff/pending`) |
+| `eco/` | release 1.2: the patches of the RTL, model, bench and case sets, the patched copy's design description, and its make include |
+| `signoff/` | sign-off configurations of both revisions and both releases, the locked limits and the list of open items (`signoff/pending`) |
 | `scripts/` | own checks (floorplan, layout, clocks, pins, views), the bump sites, the picture, the test runner |
 | `doc/` | specification, interface, integration notes, the release note and the design review |
 | `runs/` | the run table and a record of each run that decided something |
@@ -90,13 +108,18 @@ project's sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite, in three lanes side by side: sign-off's function group (lock, design, bench, coverage, mutants); synthesis and placement with scan, the floorplan check, equivalence, the early sign-off run and scan shift; the model tests, unit benches, four-state simulation, the mutant proofs and the bad inputs of the own checks |
+| `make test` | the CI suite, in three lanes side by side: sign-off's function group (lock, design, bench, coverage, mutants); synthesis and placement with scan, the floorplan check, equivalence, the early sign-off run and scan shift; the model tests, unit benches, four-state simulation, the mutant proofs, the bad inputs of the own checks, and release 1.2's `design` and `bench` checks and FNC1 unit bench |
 | `make synth`, `make place` | synthesis, and layout through global placement with scan stitched |
 | `make layout` | clock tree, routing, GDS and the final DEF; `REVISION=narrow` for the narrow revision, after the base's placement |
 | `make check-layout` | own checks of a final layout: utilization, SLVT share, M1 use, pin layers, clock insertion and skew at both corners |
 | `make compare-pins` | north and south pins of the two revisions identical, east order kept |
-| `make handoff`, `make check-views` | the views of a revision for release `RELEASE` (1.1 by default): GDS, LEF, netlist, SPEF, the SDC of each mode, a timing model per mode and corner, and the east pin order, in `build/handoff/REVISION/`, and their check (see `doc/integration.rst`) |
-| `make signoff` | both revisions from a clean checkout to GDS, the whole sign-off run of each, and every own check; the last line counts passes and failures |
+| `make handoff`, `make check-views` | the views of a revision for release `RELEASE` (1.2 by default, from the ECO layout; `RELEASE=1.1` from the release 1.1 layout): GDS, LEF, netlist, SPEF, the SDC of each mode, a timing model per mode and corner, and the east pin order, in `build/handoff/REVISION/RELEASE/`, and their check (see `doc/integration.rst`) |
+| `make eco-layout` | release 1.2 of a revision: the patched copy (`make eco-src`) and its synthesis (`make eco-synth`), the edit points, the edits on the spare gates, the proof of the edited netlist (`make eco-proof`), the incremental route, GDS and final DEF in `build/orfs/results/asap7/bcr_engine/REVISION_eco/` |
+| `make eco-proof-control` | the ECO proof's job on release 1.1's unedited netlist, which must be found different |
+| `make eco-timing`, `make eco-picture` | slack through the edit points in both releases; the picture of the ECO around decoder 0 |
+| `make eco-unit` | the FNC1 unit bench of the Code 128 decoder, on release 1.2 (must pass) and release 1.1 (must fail the cases FNC1 changes) |
+| `make compare-east-pins` | the narrow revision's east pin files of release 1.1 and 1.2 equal |
+| `make signoff` | both revisions of both releases from a clean checkout to GDS, the whole sign-off run of the four configurations, and every own check on all four layouts; the last line counts passes and failures |
 | `make release-signoff` | the same with the sign-off command's release bars, under which nothing may stay open |
 | `make scan-wire` | routed wire of both final layouts by kind of net (scan chains, nets shared by chain and function, scan enable, clocks, the rest) |
 | `make chain-order-probe` | the frozen check on a narrow layout with two flops' scan inputs exchanged, which must fail |
