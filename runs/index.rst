@@ -144,3 +144,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - 0
      - 0
      - 12,429 (base), 12,346 (narrow), as release 1.1
+   * - :doc:`15 fast grade analysis <2026-12-21-15-fast-analysis>`
+     - ``cb2b529``
+     - analysis only: release 1.2's narrow layout timed at the fast grade's 909 ps, no layout change; 90 endpoints fail setup at SS in function mode (tile link, Code 128 text write through the ECO spares, decoder arithmetic, line setup), none at FF or in shift mode
+     - -32.1 (909 ps)
+     - -1,374.1
+     - +13.0 (fast corner)
+     - n/a
+     - n/a
+     - 12,346 (narrow, release 1.2)
