@@ -6,8 +6,8 @@ EQCHECK      ?= eqcheck
 FLOW_THREADS ?= 8
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Synthesis
-SYNTH_DIR     = build/synth
+# Synthesis. Grade fast synthesizes the patched copy at its own clock, by the rule in fast.mk.
+SYNTH_DIR     = $(if $(filter fast,$(REVISION)),build/fast/synth,build/synth)
 SYNTH_NETLIST = $(SYNTH_DIR)/bcr_engine.v
 
 # The list is rewritten only when it changes, so that a new file reruns synthesis
@@ -22,7 +22,7 @@ FORCE:
 ifeq ($(REVISION),narrow)
 $(SYNTH_NETLIST):
 	@echo "The narrow revision starts from the netlist of 'make synth', and $@ is missing"; exit 1
-else
+else ifneq ($(REVISION),fast)
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_DIR)/files.txt $(RTL_FILES) constraints/bcr_engine_func.sdc
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
@@ -40,7 +40,10 @@ $(SYNTH_DIR):
 # Each revision is a flow variant of its own, with its results in a folder of its name.
 ORFS_WORK    = build/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/bcr_engine/$(REVISION)
-ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+FLOW_CONFIG  = flow/config$(if $(filter fast,$(REVISION)),_fast).mk
+FUNC_SDC     = constraints/bcr_engine$(if $(filter fast,$(REVISION)),_fast)_func.sdc
+SHIFT_SDC    = constraints/bcr_engine$(if $(filter fast,$(REVISION)),_fast)_shift.sdc
+ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
                WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
                REVISION=$(REVISION) FLOW_VARIANT=$(REVISION) \
                DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*" \
@@ -48,13 +51,13 @@ ORFS_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 PLACED_DEF   = $(ORFS_RESULTS)/3_3_place_gp.def
 PLACED_NETLIST = $(ORFS_RESULTS)/3_3_place_gp.v
 FLOW_SCRIPTS = $(addprefix flow/,floorplan.tcl pdn.tcl pins.tcl place_checks.tcl scan_stitch.tcl scan_swap.tcl spares.tcl \
-                   tapcell.tcl config.mk) constraints/bcr_engine_shift.sdc
+                   tapcell.tcl config.mk) $(SHIFT_SDC) $(if $(filter fast,$(REVISION)),$(FLOW_CONFIG))
 
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(ORFS_RESULTS)
 	cp $< $@
 
-$(ORFS_RESULTS)/1_2_yosys.sdc: constraints/bcr_engine_func.sdc
+$(ORFS_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
 	mkdir -p $(ORFS_RESULTS)
 	cp $< $@
 
@@ -84,7 +87,9 @@ $(RESIZED_ODB): $(PLACED_DEF) flow/scan_buffers.tcl
 	rm -f $(ORFS_RESULTS)/3_4_place_resized.odb
 	$(ORFS_MAKE) $@
 
-$(CTS_ODB): $(RESIZED_ODB) flow/cts_prepare.tcl flow/cts_repair.tcl flow/link_inputs.tcl flow/timing_report.tcl
+FAST_HOOK    = $(if $(filter fast,$(REVISION)),flow/fast_$(1).tcl)
+
+$(CTS_ODB): $(RESIZED_ODB) flow/cts_prepare.tcl flow/cts_repair.tcl flow/link_inputs.tcl flow/timing_report.tcl $(call FAST_HOOK,cts)
 	rm -f $(ORFS_RESULTS)/4_1_cts.odb
 	$(ORFS_MAKE) $@
 

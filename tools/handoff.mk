@@ -1,7 +1,7 @@
 # Hand-off views of a revision, from its final layout
 
 REVISION        ?= base
-RELEASE         ?= 1.2
+RELEASE         ?= $(if $(filter fast,$(REVISION)),1.3,1.2)
 ifneq ($(words $(RELEASE)),1)
 $(error RELEASE is one word, such as 1.0, not '$(RELEASE)')
 endif
@@ -10,8 +10,9 @@ HANDOFF_THREADS ?= 2
 
 # A source folder given on the command line is read by its absolute path, which no rule of the flow
 # names, so make takes the layout there as it is and never starts the flow for it
-# Release 1.2 is the ECO layout of the revision, release 1.1 its own layout.
-HANDOFF_SOURCE  ?= $(if $(filter 1.0 1.1,$(RELEASE)),$(ORFS_RESULTS),$(ECO_RESULTS))
+# Release 1.2 is the ECO layout of the revision, release 1.1 its own layout. Grade fast (release 1.3)
+# is a layout of its own.
+HANDOFF_SOURCE  ?= $(if $(filter fast,$(REVISION))$(filter 1.0 1.1,$(RELEASE)),$(ORFS_RESULTS),$(ECO_RESULTS))
 ifneq ($(filter command line environment,$(origin HANDOFF_SOURCE)),)
 HANDOFF_FROM     = $(abspath $(HANDOFF_SOURCE))
 else
@@ -32,7 +33,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_BASE),.gds .v .spef .lef _east_pins.txt \
                     $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_model.sdc \
                         $(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib)))
 
-.PHONY: handoff check-views check-views-bad
+.PHONY: handoff check-views check-views-bad check-views-period-bad
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -75,7 +76,9 @@ handoff_liberty = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME
 # Constraints of each mode, written out against the routed tree with both corners loaded, as in the
 # flow's final step. The SRAM views are read once for each corner, which STA-1140 reports and which
 # is expected. Any other warning of the timer, such as an object that is not found, stops the step.
-$(HANDOFF_BASE)_%.sdc: constraints/bcr_engine_%.sdc $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef \
+HANDOFF_CONSTRAINTS = constraints/bcr_engine$(if $(filter fast,$(REVISION)),_fast)
+
+$(HANDOFF_BASE)_%.sdc: $(HANDOFF_CONSTRAINTS)_%.sdc $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef \
                        flow/handoff_sdc.tcl
 	mkdir -p $(@D)/logs
 	slow="$(call handoff_liberty,slow)"; fast="$(call handoff_liberty,fast)"; test -n "$$slow" -a -n "$$fast"; \
@@ -125,8 +128,11 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_views.py --supply-layer M9 --clocks clk,
                     --mode func:scan_en=0,scan_mode=0 --mode shift:scan_en=1,scan_mode=1 \
                     --held-output 'func:scan_out[*]'
 
+# Grade fast's views must carry its own function clock
+HANDOFF_PERIODS_fast = --period func:clk=0.909 --period func:hclk=2.5 --period shift:clk=10 --period shift:hclk=10
+
 check-views: $(HANDOFF_VIEWS)
-	$(HANDOFF_CHECK) --revision $(REVISION) --release $(RELEASE) $(HANDOFF_DIR)
+	$(HANDOFF_CHECK) --revision $(REVISION) --release $(RELEASE) $(HANDOFF_PERIODS_$(REVISION)) $(HANDOFF_DIR)
 
 # The check must report exactly the listed misses on a hand-written bad set (exit 1, not a crash)
 check-views-bad:
@@ -134,3 +140,12 @@ check-views-bad:
 	status=0; $(HANDOFF_CHECK) --revision base --release 1.0 tests/cases/views_bad > build/handoff/views_bad.log \
 	    || status=$$?; cat build/handoff/views_bad.log; test $$status -eq 1
 	grep '^FAIL' build/handoff/views_bad.log | cut -d: -f1 | LC_ALL=C sort | diff tests/cases/views_bad/expected.txt -
+
+# The period check must name a clock of the bad set at 1 ns where 0.909 ns is expected, and only it
+check-views-period-bad:
+	mkdir -p build/handoff
+	status=0; $(HANDOFF_CHECK) --revision base --release 1.0 --period func:clk=0.909 --period func:hclk=2.5 \
+	    tests/cases/views_bad > build/handoff/views_period_bad.log || status=$$?; test $$status -eq 1
+	grep '^FAIL sdc-period' build/handoff/views_period_bad.log
+	test "$$(grep -c '^FAIL sdc-period' build/handoff/views_period_bad.log)" -eq 1
+	grep -q -F 'FAIL sdc-period sdc-func clk: 1.0000 ns, expected 0.9090 ns' build/handoff/views_period_bad.log

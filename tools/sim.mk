@@ -88,3 +88,13 @@ xprop-sim-bad:
 	    then echo "xprop-sim-bad: the register file without its irq reset passed"; exit 1; fi
 	grep '^xprop: irq is x' $(XPROP_DIR)/bad/run/sim.log
 	@echo "xprop-sim-bad: the missing reset was found"
+
+# The same four-state run on a final netlist, with the scan bench's cell models. scan-sim for the same
+# SCAN_DIR writes the netlist with its cells renamed onto those models, so it runs first. The bench's
+# own ICG models are left out, since the cell models hold them too.
+.PHONY: layout-reset-x
+layout-reset-x:
+	test -s $(SCAN_DIR)/run/netlist.v || { echo "layout-reset-x: run scan-sim for $(SCAN_DIR) first"; exit 1; }
+	@$(MAKE) --no-print-directory xprop-sim XPROP_DIR=$(XPROP_DIR) XPROP_MODELS= \
+	    XPROP_RTL='$(SCAN_MODELS) $(SCAN_DIR)/run/netlist.v' \
+	    POPPY_SIM='$(POPPY_SIM) -nospecify --timescale 1ns/1ps'
