@@ -5,13 +5,15 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES ?= rtl/bcr_pkg.sv $(filter-out rtl/bcr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# Revision of the layout: base, or narrow with the east strip given to the neighbouring block
+# Revision of the layout: base, narrow with the east strip given to the neighbouring block, or fast,
+# the narrow outline at 1.1 GHz from its own netlist (release 1.3)
 REVISION ?= base
-ifeq ($(filter base narrow,$(REVISION)),)
-$(error REVISION is base or narrow, not '$(REVISION)')
+ifeq ($(filter base narrow fast,$(REVISION)),)
+$(error REVISION is base, narrow or fast, not '$(REVISION)')
 endif
 SIGNOFF_CONFIG_base   = signoff/bcr_engine.toml
 SIGNOFF_CONFIG_narrow = signoff/bcr_engine_narrow.toml
+SIGNOFF_CONFIG_fast   = signoff/bcr_engine_fast.toml
 SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(REVISION))
 
 .PHONY: synth place cts route final-def gds layout check-floorplan check-floorplan-bad compare-pins compare-pins-bad scan-wire chain-order-probe \
@@ -20,6 +22,9 @@ SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(REVISION))
 include tools/flow.mk
 include eco/eco.mk
 include tools/eco.mk
+include tools/fast_analysis.mk
+include tools/fast.mk
+include tools/fast_bench.mk
 include tools/handoff.mk
 include tools/mutant_equiv.mk
 
@@ -136,18 +141,20 @@ doc/images/layout_narrow.png: build/picture/narrow/routed.png
 	mkdir -p $(dir $@)
 	convert $< -resize 800x -colors 64 PNG8:$@
 
-# Sign-off of both revisions in both releases. Release 1.1: each layout to GDS from the one netlist.
-# Release 1.2: the patched copy, its synthesis and the metal-only ECO on each release 1.1 layout. Then
-# the whole sign-off run of all four configurations, and the project's own checks on every layout: scan
-# shift through every chain of each final netlist, no unknown control output after reset (both RTLs),
-# utilization, SLVT share and clocks of each layout, the pin comparison of each release, the hand-off
-# views with their check, and the east pin order of the narrow revision unchanged by the ECO. Every
-# step runs, and the last line counts the failures. SIGNOFF_RELEASE=1 (or make release-signoff)
-# applies the release bars, under which no item may stay open.
+# Sign-off of both revisions in both releases, and of grade fast. Release 1.1: each layout to GDS from
+# the one netlist. Release 1.2: the patched copy, its synthesis and the metal-only ECO on each release
+# 1.1 layout. Release 1.3: grade fast, the patched copy synthesized at 0.909 ns and laid out in the
+# narrow outline. Then the whole sign-off run of all five configurations, and the project's own checks
+# on every layout: scan shift through every chain of each final netlist, no unknown control output
+# after reset (both RTLs), utilization, SLVT share and clocks of each layout, the pin comparisons, the
+# hand-off views with their check, and the east pin order of the narrow revision unchanged by the ECO
+# and by the grade. Every step runs, and the last line counts the failures. SIGNOFF_RELEASE=1 (or make
+# release-signoff) applies the release bars, under which no item may stay open.
 SIGNOFF_RELEASE ?= 0
 SIGNOFF_OPTIONS  = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
 SIGNOFF_CONFIG_base_eco   = signoff/bcr_engine_eco.toml
 SIGNOFF_CONFIG_narrow_eco = signoff/bcr_engine_narrow_eco.toml
+SIGNOFF_LAYOUTS = base narrow base_eco narrow_eco fast
 RESULTS_OF = $(ORFS_WORK)/results/asap7/bcr_engine/$(1)
 
 # The neighbour's pin file: the narrow revision's east pins, in order, the same in both releases
@@ -157,7 +164,7 @@ EAST_PINS_NEW ?= build/handoff/narrow/1.2/bcr_engine_narrow_1.2_east_pins.txt
 compare-east-pins:
 	test -s $(EAST_PINS_OLD) && test -s $(EAST_PINS_NEW)
 	diff <(tail -n +2 $(EAST_PINS_OLD)) <(tail -n +2 $(EAST_PINS_NEW))
-	@echo "east pins: release 1.2 keeps release 1.1's order and places"
+	@echo "east pins: $(EAST_PINS_NEW) keeps the order and places of $(EAST_PINS_OLD)"
 
 # Its bad input: two pins exchanged in the newer list, which the comparison must refuse
 .PHONY: compare-east-pins-bad
@@ -181,17 +188,19 @@ signoff:
 	    narrow-layout     "$(MAKE) --no-print-directory REVISION=narrow layout" \
 	    base-eco-layout   "$(MAKE) --no-print-directory REVISION=base eco-layout" \
 	    narrow-eco-layout "$(MAKE) --no-print-directory REVISION=narrow eco-layout" \
+	    fast-layout       "$(MAKE) --no-print-directory REVISION=fast layout" \
 	    base-signoff      "signoff run $(SIGNOFF_CONFIG_base) $(SIGNOFF_OPTIONS)" \
 	    base-eco-signoff  "signoff run $(SIGNOFF_CONFIG_base_eco) $(SIGNOFF_OPTIONS)" \
-	    $(foreach layout,base narrow base_eco narrow_eco, \
+	    $(foreach layout,$(SIGNOFF_LAYOUTS), \
 	        $(subst _,-,$(layout))-scan-shift "$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan/$(layout) \
 	                                  NETLIST=$(call RESULTS_OF,$(layout))/6_final.v") \
 	    reset-x           "$(MAKE) --no-print-directory xprop-sim" \
+	    fast-reset-x      "$(MAKE) --no-print-directory layout-reset-x SCAN_DIR=build/scan/fast XPROP_DIR=build/xprop/fast" \
 	    eco-reset-x       "$(MAKE) --no-print-directory eco-src xprop-sim XPROP_RTL='$(ECO_RTL)' XPROP_DIR=build/xprop/eco" \
 	    eco-unit          "$(MAKE) --no-print-directory eco-unit" \
 	    base-eco-proof-control   "$(MAKE) --no-print-directory REVISION=base eco-proof-control" \
 	    narrow-eco-proof-control "$(MAKE) --no-print-directory REVISION=narrow eco-proof-control" \
-	    $(foreach layout,base narrow base_eco narrow_eco, \
+	    $(foreach layout,$(SIGNOFF_LAYOUTS), \
 	        $(subst _,-,$(layout))-checks "$(MAKE) --no-print-directory REVISION=$(firstword $(subst _, ,$(layout))) \
 	            check-layout LAYOUT_DIR=$(call RESULTS_OF,$(layout)) CHECKS_DIR=build/checks/$(layout)") \
 	    pins              "$(MAKE) --no-print-directory compare-pins" \
@@ -200,6 +209,10 @@ signoff:
 	    narrow-handoff    "$(MAKE) --no-print-directory REVISION=narrow RELEASE=1.1 handoff check-views" \
 	    base-eco-handoff  "$(MAKE) --no-print-directory REVISION=base RELEASE=1.2 handoff check-views" \
 	    narrow-eco-handoff "$(MAKE) --no-print-directory REVISION=narrow RELEASE=1.2 handoff check-views" \
+	    fast-handoff      "$(MAKE) --no-print-directory REVISION=fast RELEASE=1.3 handoff check-views" \
 	    east-pins         "$(MAKE) --no-print-directory compare-east-pins" \
+	    fast-pins         "$(MAKE) --no-print-directory compare-fast-pins" \
+	    fast-bench        "$(MAKE) --no-print-directory fast-bench" \
 	    narrow-signoff    "signoff run $(SIGNOFF_CONFIG_narrow) $(SIGNOFF_OPTIONS)" \
-	    narrow-eco-signoff "signoff run $(SIGNOFF_CONFIG_narrow_eco) $(SIGNOFF_OPTIONS)"
+	    narrow-eco-signoff "signoff run $(SIGNOFF_CONFIG_narrow_eco) $(SIGNOFF_OPTIONS)" \
+	    fast-signoff      "signoff run $(SIGNOFF_CONFIG_fast) $(SIGNOFF_OPTIONS)"

@@ -32,7 +32,7 @@ proc free_link_input_nets {} {
 # at the cost of the same delay in setup at the slow corner. Hold repair therefore counts the
 # inputs' data as arriving 8 ps later than the constraints' minimum input delay of 0. The constraints
 # are read again after each repair, and sign-off times them as written.
-set ::link_input_hold_credit 8
+set ::link_input_hold_credit [expr {[info exists ::env(LINK_INPUT_HOLD_CREDIT)] ? $::env(LINK_INPUT_HOLD_CREDIT) : 8}]
 
 proc credit_link_input_hold {} {
     set ports [get_ports {tile_valid tile_first tile_data[*] tile_angle[*] tile_pitch[*] res_ready}]

@@ -26,6 +26,15 @@ set interfaces {
 # Skew bound of the clock tree builder (-max_skew in flow/config.mk)
 set sram_skew_bound 25
 
+# Reference for the mean arrival at the port registers of clk, in ps at this corner, and the window
+# around it. Both are optional, and a reference without a window stops the check.
+set reference_clock clk
+set clock_reference ""
+set clock_window ""
+if {[info exists ::env(LAYOUT_CLOCK_REFERENCE)]} { set clock_reference $::env(LAYOUT_CLOCK_REFERENCE) }
+if {[info exists ::env(LAYOUT_CLOCK_WINDOW)]} { set clock_window $::env(LAYOUT_CLOCK_WINDOW) }
+set reference_compared 0
+
 proc picoseconds {value} { expr {$value * [sta::unit_scale time] * 1e12} }
 
 proc arrival {pin} {
@@ -48,6 +57,12 @@ proc check_all {} {
     set platform $::env(FLOW_HOME)/platforms/asap7
     set corner $::env(LAYOUT_CORNER)
     set process [dict get {slow SS fast FF} $corner]
+    if {$::clock_reference ne ""} {
+        if {![string is double -strict $::clock_reference]} { error "LAYOUT_CLOCK_REFERENCE is not a number: $::clock_reference" }
+        if {![string is double -strict $::clock_window] || $::clock_window < 0} {
+            error "LAYOUT_CLOCK_WINDOW is not a width in ps: '$::clock_window'"
+        }
+    }
 
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach name {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_256x32 fakeram7_64x256} {
@@ -120,6 +135,9 @@ proc check_all {} {
 
         port_registers $name $registers
     }
+    if {$::clock_reference ne "" && !$::reference_compared} {
+        miss "$::reference_clock: no port register mean to compare with the reference of $::clock_reference ps"
+    }
 
     sram_clocks $macros
 }
@@ -155,6 +173,16 @@ proc port_registers {name registers} {
     dict for {label found} $groups { set all [dict merge $all $found] }
     set center [mean [dict values $all]]
     note [format "%s: %d port registers, mean arrival %.1f ps" $name [dict size $all] $center]
+    if {$name eq $::reference_clock && $::clock_reference ne ""} {
+        set ::reference_compared 1
+        set difference [expr {$center - $::clock_reference}]
+        note [format "%s: port register mean %.1f ps, reference %.1f ps, difference %+.1f ps, window %.1f ps" \
+                  $name $center $::clock_reference $difference $::clock_window]
+        if {abs($difference) > $::clock_window} {
+            miss [format "%s port register mean %.1f ps, %+.1f ps from the reference %.1f ps, outside %.1f ps" \
+                      $name $center $difference $::clock_reference $::clock_window]
+        }
+    }
     dict for {label found} $groups {
         set worst -1
         dict for {cell time} $found {

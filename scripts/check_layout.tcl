@@ -20,10 +20,18 @@ proc input {name} {
     return $::env($name)
 }
 
+# A percentage from the environment, or empty where it is not given
+proc percentage {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { return "" }
+    if {![string is double -strict $::env($name)]} { error "$name is not a number: $::env($name)" }
+    return $::env($name)
+}
+
 proc check_all {} {
     set platform $::env(FLOW_HOME)/platforms/asap7
-    set target $::env(LAYOUT_UTILIZATION)
-    if {![string is double -strict $target]} { error "LAYOUT_UTILIZATION is not a number: $target" }
+    set target [percentage LAYOUT_UTILIZATION]
+    set limit [percentage LAYOUT_UTILIZATION_LIMIT]
+    if {$target eq "" && $limit eq ""} { error "neither LAYOUT_UTILIZATION nor LAYOUT_UTILIZATION_LIMIT is given" }
 
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach name {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_256x32 fakeram7_64x256} {
@@ -54,9 +62,15 @@ proc check_all {} {
     note [format "cells %.1f um2 (%d), taps %.1f um2 (%d), macros %.1f um2 (%d); fill and decap %.1f um2 (%d) not counted" \
               [dict get $area logic] [dict get $count logic] [dict get $area tap] [dict get $count tap] \
               [dict get $area macro] [dict get $count macro] [dict get $area fill] [dict get $count fill]]
-    note [format "utilization %.2f%%, target %s%% within 0.5 points" $utilization $target]
-    if {abs($utilization - $target) > 0.5} {
-        miss [format "utilization %.2f%%, not within 0.5 points of %s%%" $utilization $target]
+    if {$target ne ""} {
+        note [format "utilization %.2f%%, target %s%% within 0.5 points" $utilization $target]
+        if {abs($utilization - $target) > 0.5} {
+            miss [format "utilization %.2f%%, not within 0.5 points of %s%%" $utilization $target]
+        }
+    }
+    if {$limit ne ""} {
+        note [format "utilization %.2f%%, at most %s%%" $utilization $limit]
+        if {$utilization > $limit} { miss [format "utilization %.2f%%, above the limit of %s%%" $utilization $limit] }
     }
 
     # SLVT share of the cells that carry logic (ties included; fill, decap, taps and macros left out)

@@ -381,6 +381,36 @@ def read_constraints(path, ports):
     return clocks, names, constant, no_setup, no_hold
 
 
+def clock_periods(path):
+    """Periods of the clocks that an SDC creates, by name, in the SDC's time unit."""
+    periods = {}
+    for command in sdc_commands(path):
+        words = command.split()
+        if words[0] == 'create_clock' and '-name' in words[:-1] and '-period' in words[:-1]:
+            periods[words[words.index('-name') + 1]] = float(words[words.index('-period') + 1])
+    return periods
+
+
+def check_periods(misses, view, path, expected, libraries):
+    """Clock periods of a mode's SDC against the expected ones in ns. The SDC carries no unit, and
+    the timer that writes it also writes the mode's models, so their time unit is taken for it."""
+    if not libraries:
+        misses.add('sdc-period', view, 'unit', 'no timing model of the mode to take the time unit from')
+        return []
+    scale = next(iter(libraries.values())).time_scale
+    periods = clock_periods(path)
+    found = []
+    for clock, period in sorted(expected.items()):
+        if clock not in periods:
+            misses.add('sdc-period', view, clock, 'no period')
+            continue
+        nanoseconds = periods[clock] * scale / 1000.0
+        found.append(f'{clock} {nanoseconds:.4f} ns')
+        if abs(nanoseconds - period) > 0.0005:
+            misses.add('sdc-period', view, clock, f'{nanoseconds:.4f} ns, expected {period:.4f} ns')
+    return found
+
+
 def model_constraints(path):
     """Commands of an SDC without its comments and driving cells, for comparing a model's constraints
     with its mode's."""
@@ -623,6 +653,19 @@ def mode_settings(text):
     return mode, cases
 
 
+def clock_period(text):
+    """'func:clk=0.909' as ('func', 'clk', 0.909)."""
+    mode, _, setting = text.partition(':')
+    clock, _, value = setting.partition('=')
+    try:
+        period = float(value)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f'{text!r} is not MODE:CLOCK=NS') from None
+    if not mode or not clock or period <= 0:
+        raise argparse.ArgumentTypeError(f'{text!r} is not MODE:CLOCK=NS')
+    return mode, clock, period
+
+
 def main():
     parser = argparse.ArgumentParser(description='Check the hand-off views of a revision against each other.')
     parser.add_argument('folder')
@@ -635,9 +678,16 @@ def main():
                         help="a mode and the values of its case analysis, such as 'func:scan_en=0'")
     parser.add_argument('--held-output', action='append', default=[],
                         help="MODE:PATTERN, outputs that the mode's constraints hold constant, which carry no arcs")
+    parser.add_argument('--period', type=clock_period, action='append', default=[],
+                        help="MODE:CLOCK=NS, a clock period that the mode's constraints must give")
     options = parser.parse_args()
     if not options.mode:
         parser.error('name at least one --mode')
+    periods = {}
+    for mode, clock, period in options.period:
+        if mode not in dict(options.mode):
+            parser.error(f'--period {mode}:{clock} names no mode of --mode')
+        periods.setdefault(mode, {})[clock] = period
     for text in options.held_output:
         if text.partition(':')[0] not in dict(options.mode):
             parser.error(f'--held-output {text!r} names no mode of --mode')
@@ -721,6 +771,7 @@ def main():
 
     # Each mode's constraints, the model constraints made from them, and its models
     summaries = []
+    period_lines = []
     for mode, cases in modes.items():
         sdc = f'sdc-{mode}'
         if sdc not in present:
@@ -733,6 +784,9 @@ def main():
         for port, value in sorted(cases.items()):
             if constant.get(port) != value:
                 misses.add('sdc-case', sdc, port, f'case value {constant.get(port)}, expected {value}')
+        if mode in periods:
+            period_lines.append(f'{mode}: periods ' + ', '.join(
+                check_periods(misses, sdc, path(sdc), periods[mode], libraries[mode])))
         model = f'model-sdc-{mode}'
         if model in present:
             expected, found = model_constraints(path(sdc)), list(sdc_commands(path(model)))
@@ -779,6 +833,8 @@ def main():
         for port, key, table, slow_delay, fast_delay in compared:
             if key[1] in CLOCK_TREE + MINIMUM_PERIOD:
                 print(f'  {port} {key[1]} {table}: slow {slow_delay:.1f} ps, fast {fast_delay:.1f} ps')
+    for line in period_lines:
+        print(line)
     print(f'views of {tag}: ' + ('FAIL' if misses.lines else 'PASS') + f', {len(misses.lines)} misses')
     return 1 if misses.lines else 0
 

@@ -27,7 +27,9 @@ test:
 	    layout-bad     "$(MAKE) --no-print-directory check-layout-bad" \
 	    pins-bad       "$(MAKE) --no-print-directory compare-pins-bad" \
 	    east-pins-bad  "$(MAKE) --no-print-directory compare-east-pins-bad" \
+	    fast-pins-bad  "$(MAKE) --no-print-directory compare-fast-pins-bad" \
 	    views-bad      "$(MAKE) --no-print-directory check-views-bad" \
+	    views-period-bad "$(MAKE) --no-print-directory check-views-period-bad" \
 	    scan-leak-bad  "$(MAKE) --no-print-directory scan-leak-bad" \
 	    reset-x        "$(MAKE) --no-print-directory xprop-sim" \
 	    reset-x-bad    "$(MAKE) --no-print-directory xprop-sim-bad" \
