@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz, and 1.1 GHz in the fast grade
    * - ``rst_n``
      - in
      - 1
@@ -337,8 +337,8 @@ return 0, and writes to them and to read-only registers are ignored.
      -
 
 The counters live in the core, are cleared by ``rst_n`` and reach the register file as snapshots, one
-about every 25 ns. A counter read therefore lags the core by up to about 50 ns. While the core is in
-reset, ``STATUS`` reads 0x1 and the counters read 0.
+about every 25 ns (24 ns in the fast grade). A counter read therefore lags the core by up to about 50 ns
+in either grade. While the core is in reset, ``STATUS`` reads 0x1 and the counters read 0.
 
 Interrupt
 ~~~~~~~~~
@@ -361,8 +361,9 @@ A write marks the core's configuration as stale within four ``clk`` cycles of th
 ends its data phase, long before the new values arrive. From then on the engine writes no beat 0 until
 the new configuration has arrived and been applied, which happens once the engine is empty. A tile whose
 beat 0 is taken on the link 4 ns or more after a configuration write therefore runs under the written
-values, and so does every tile started after a read returns them. A write that clears ``CTRL.enable``
-also stops the link at the next tile boundary within the same four cycles, never inside a tile.
+values in either grade, and so does every tile started after a read returns them. A write that clears
+``CTRL.enable`` also stops the link at the next tile boundary within the same four cycles, never inside a
+tile.
 
 While a configuration is stale the link still takes beats at a tile boundary, so a stream of NOFIRST
 beats keeps its full rate, and a beat 0 taken then waits in the receiver with the link paused until
@@ -393,7 +394,8 @@ The two resets are independent. Each clears its own domain and leaves the other 
      - The core goes on with the configuration it has
    * - After release
      - The core leaves reset at the fourth ``clk`` edge after ``rst_n`` rises, then asks for the
-       configuration. ``tile_ready`` rises once it has arrived, about 15 ns later. Tile tags restart at 0
+       configuration. ``tile_ready`` rises once it has arrived, about 15 ns later in either grade, since
+       most of that time is ``hclk`` cycles. Tile tags restart at 0
      - The registers hold their reset values, and the register file sends that configuration to the
        core, which applies it at the next tile boundary
    * - First cycle after

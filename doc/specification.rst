@@ -6,6 +6,8 @@ across it at the tile's angle, finds the bar edges on each line, decodes EAN-13,
 Code 39 and Interleaved 2 of 5, and sends a string on the result stream once three scanlines of one tile
 agree. It is one flat block in ASAP7, closed at 1.0 GHz at the slow corner, and it ships in two revisions
 from one netlist: the base outline, and a narrow one whose east strip goes to the neighbouring block.
+Release 1.3 adds a fast grade, the same function in the narrow outline, synthesized on its own and closed
+at 1.1 GHz.
 
 The ports, registers and the behaviour seen from outside are in :doc:`interface`. This document describes
 how the engine works inside, unit by unit, and derives its sizes and margins. The reference model in

@@ -11,20 +11,27 @@ Clocks and modes
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 22 44
+   :widths: 12 16 16 14 42
 
    * - Clock
      - Function mode
+     - Fast grade
      - Shift mode
      - Domain
    * - ``clk``
      - 1.0 ns
+     - 0.909 ns
      - 10.0 ns
      - Everything but the register file and the ``hclk`` half of ``bcr_cdc``
    * - ``hclk``
      - 2.5 ns
+     - 2.5 ns
      - 10.0 ns
      - ``bcr_ahb_regs`` and the ``hclk`` half of ``bcr_cdc``
+
+The fast grade of release 1.3 is the same RTL closed at 1.1 GHz. Only ``clk`` in function mode is
+faster, so every figure below that counts ``clk`` cycles holds in both grades, and a figure in
+nanoseconds is given for both.
 
 The two clocks are asynchronous. In function mode ``scan_en`` and ``scan_mode`` are 0. In shift mode both
 are 1, every clock gate is open through its test enable (``scan_en``), and ``rst_n`` drives the core
@@ -150,8 +157,10 @@ status snapshot (the five counters, configured, busy, and three event flags) to 
 direction is a ``bcr_cdc_channel``: a four-phase handshake with held data, its request and acknowledge each
 passing a ``bcr_sync``. The source loads the held data and raises the request in one cycle, only when the
 previous handshake has fully ended, and the destination takes the data in the cycle after it sees the
-synchronized request rise. The data buses are timed with ``set_max_delay`` of 1.0 ns and no hold check,
-because the request reaches the destination two flip-flops after the data is stable.
+synchronized request rise. The data buses are timed with ``set_max_delay`` of one ``clk`` period (1.0 ns,
+and 0.909 ns in the fast grade) and no hold check, because the request reaches the destination two
+flip-flops after the data is stable. The same bound applies to every other path between the clocks and
+to ``rst_n`` on its way into the reset synchronizer.
 
 Only the request is reset. The held data is never reset, so a reset in mid-handshake cannot hand the
 destination a half-reset word. The acknowledge follows the synchronized request in every cycle, also
@@ -159,10 +168,29 @@ during the destination's reset, so a reset of the destination never cuts a hands
 source can cut a request after one cycle. The destination then still takes the (unchanged) held data and
 acknowledges it, so after its reset the source waits a fixed time before loading new data: 8 ``hclk``
 cycles for the configuration and 24 ``clk`` cycles for the status. By then the cut request has passed
-the destination and its acknowledge has returned. The longest such tail is three destination cycles for
-the request to pass the synchronizer and be acknowledged, plus three source cycles for the acknowledge
-to return, which is about 11.5 ns for the configuration and 13 ns for the status, against at least
-20 ns and 24 ns of waiting.
+the destination and its acknowledge has returned. The longest such tail is up to one destination cycle
+until the request is first sampled, three destination cycles for it to pass the synchronizer and be
+acknowledged, and three source cycles for the acknowledge to return. The table gives these times for
+both grades. The status wait shrinks with ``clk`` in the fast grade and still exceeds its tail by 9 ns,
+so both grades keep the two synchronizer stages and the same waits.
+
+=========================================  ========================  ========  =========
+Figure                                     Cycles                    1.0 ns    0.909 ns
+=========================================  ========================  ========  =========
+Bound on crossings and ``rst_n``           1 ``clk``                 1.0 ns    0.909 ns
+Core out of reset after ``rst_n`` rises    4 ``clk`` edges           4.0 ns    3.6 ns
+``config_changing`` after a write          at most 4 ``clk``         4.0 ns    3.6 ns
+Tail of a cut configuration request        4 ``clk`` + 3 ``hclk``    11.5 ns   11.1 ns
+Configuration wait after ``hrst``          8 ``hclk``                20.0 ns   20.0 ns
+Tail of a cut status request               4 ``hclk`` + 3 ``clk``    13.0 ns   12.7 ns
+Status wait after ``rst``                  24 ``clk``                24.0 ns   21.8 ns
+Status snapshot interval, mean             7 ``clk`` + 7 ``hclk``    24.5 ns   23.9 ns
+Old count held after a one-cycle ``rst``   28 ``clk`` + 2 ``hclk``   33.0 ns   30.5 ns
+=========================================  ========================  ========  =========
+
+The snapshot interval is a mean: each of the four phases passes a synchronizer in 2.5 cycles of its
+destination on average and takes one more cycle to answer. The last row is the testbench's bound,
+explained below.
 
 The core holds a captured configuration until the engine is empty (no open tile in the receiver, no tile
 in the engine) and then applies it in one cycle. While it waits, and while ``config_changing`` is 1, the
@@ -198,7 +226,8 @@ wait: in a zero-delay simulation the capture of a cut request always lands befor
 wait's purpose rests on the timing argument above. The engine's testbench times the wait itself. At the
 end of its ``core_reset`` run it gives the core a one-cycle reset between two ``hclk`` edges, reads
 ``TILE_COUNT`` in every ``hclk`` cycle, and requires the old count to hold for 28 ``clk`` plus two ``hclk``
-cycles (33 ns), which a shorter wait breaks.
+cycles (33 ns, and 30.5 ns in the fast grade, since the testbench takes the ``clk`` period it is given),
+which a shorter wait breaks.
 
 The unit testbench does not look at ``config_changing`` or ``register_enable``. The engine's testbench
 does: its ``registers`` and ``bus_reset`` runs start a tile right after a configuration write and its

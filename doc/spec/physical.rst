@@ -305,3 +305,48 @@ Sign-off, goals                          die 230.850 x 161.460 um, utilization 5
 
 The narrow revision's figures are in the run record that follows run 05, so this chapter gives only its
 geometry.
+
+Fast grade
+----------
+
+The fast grade of release 1.3 is a third product: release 1.2's function (the frozen RTL with the FNC1
+patches) synthesized anew and closed at 1.1 GHz, with ``clk`` at 0.909 ns in function mode at the slow
+corner (SS, 0.63 V, 100 C). ``hclk`` stays at 2.5 ns, scan shift at 10 ns, and the uncertainties at 30 ps
+(``clk``) and 75 ps (``hclk``) for setup and 8 ps for hold. The RTL does not change. The grade takes the
+narrow revision's place in the SoC, so its die (230.850 x 161.460 um), its macro places and every pin
+keep the narrow revision's shape, layer and place. On the grade's layout the sign-off's outline goal (a
+die of at most 37,274 um2) checks the outline, and the pins are compared with the narrow revision's
+final DEF.
+
+The port budgets stay absolute, and the cut of 91 ps comes out of the block's own share. On the tile
+link the localizer drives its beat from an unregistered line-buffer read, which a faster clock does not
+shorten, and the result consumer and the AHB master keep their own logic as well.
+
+=================  =====  =====  =======  ===============  ===============
+Interface          Edge   Clock  Outside  Inside, 1.0 ns   Inside, 0.909 ns
+=================  =====  =====  =======  ===============  ===============
+Tile link          north  clk    650 ps   350 ps           259 ps
+Result stream      east   clk    450 ps   550 ps           459 ps
+AHB-Lite, ``irq``  south  hclk   1.0 ns   1.5 ns           1.5 ns
+=================  =====  =====  =======  ===============  ===============
+
+Crossings between ``clk`` and ``hclk`` and the path from ``rst_n`` are bounded to one period of the faster
+clock, 0.909 ns (``constraints/bcr_engine_fast_func.sdc``). The synchronizers keep two stages, and their
+figures at both clocks are given under Clock-domain crossing in the control chapter.
+
+The SoC balances the block's ``clk`` pin against the localizer and the result consumer by the mean
+arrival at the block's port registers, 289.3 ps at the slow corner and 168.2 ps at the fast one in the
+narrow revision (run 12, as the integration notes give it). The grade's tree must put its ``clk`` port
+registers within 20 ps of these figures, so that the SoC can keep the balance that it has for the narrow
+block at a cost of at most 20 ps of its skew budget. ``make check-layout`` on the grade's final layout
+measures them, and it also holds the grade to the limit of 35% SLVT among the logic cells.
+
+Each rail may drop 2.0% at most, the block's share of the specification's 3%, so that the SoC's grid
+keeps at least 1.0%. The estimate added to each macro scales with the clock, to 1.65 mW for each tile
+bank and 1.1 mW for each other macro (16.5 mW in all). The workload power goal is 44 mW, the 40 pJ per
+core cycle of releases 1.1 and 1.2 at 1.1 GHz. The sign-off's power and drop checks give these figures on
+the grade's layout.
+
+Throughput is counted in cycles and does not change: a lane may take at most 600 cycles per line that it
+carries, at the worst orientation. With three lanes a tile takes five lines per lane, so it is read in at
+most 3,000 cycles, 2.73 us at 1.1 GHz against 3.0 us at 1.0 GHz.
