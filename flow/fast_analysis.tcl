@@ -1,4 +1,5 @@
-# Failing endpoints by class, on a routed database timed with another set of constraints
+# Endpoints by class and the SLVT share on their paths, on a routed database timed with another set of
+# constraints
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -143,6 +144,41 @@ proc classify {path_end} {
 
 proc slack_ps {path_end} { expr {[$path_end slack] * 1e12} }
 
+proc sequential {master} {
+    if {![info exists ::sequential($master)]} {
+        set lib_cells [get_lib_cells -quiet */$master]
+        if {![llength $lib_cells]} { error "no Liberty cell for $master" }
+        set ::sequential($master) [get_property [lindex $lib_cells 0] is_sequential]
+    }
+    return $::sequential($master)
+}
+
+# Cells between the launching and the capturing element of a path, as a dict from instance to master.
+# A register or clock gate here would mean a latch or a loop that no class expects, so it stops the run.
+proc path_cells {path_end} {
+    set end [get_property $path_end endpoint]
+    set ends {}
+    foreach pin [list [get_property $path_end startpoint] $end] {
+        if {![$pin is_top_level_port]} { lappend ends [get_full_name [$pin instance]] }
+    }
+    set cells {}
+    foreach point [get_property $path_end points] {
+        set pin [$point pin]
+        if {[$pin is_top_level_port]} continue
+        set name [get_full_name [$pin instance]]
+        if {$name in $ends || [dict exists $cells $name]} continue
+        set master [cell_of $pin]
+        if {[sequential $master]} { error "$master $name lies inside the path to [get_full_name $end]" }
+        dict set cells $name $master
+    }
+    return $cells
+}
+
+proc slvt_share {cells slvt} {
+    if {$cells == 0} { return "-" }
+    format %.2f [expr {100.0 * $slvt / $cells}]
+}
+
 # The module of a register, for the break-down of the rest
 proc block_of {pin} {
     if {[$pin is_top_level_port]} { return "ports" }
@@ -164,6 +200,28 @@ proc path_report {path_end title delay corner} {
         -fields {slew cap fanout} >> $::paths_file
 }
 
+# SLVT share of the whole layout by the layout check's rules: fill, decap, taps and macros are left
+# out, ties and registers counted. The second row leaves the registers and clock gates out as well.
+proc design_cells {} {
+    set logic 0
+    set slvt 0
+    set combinational 0
+    set combinational_slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} continue
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+        set is_slvt [string match *_ASAP7_75t_SL $name]
+        incr logic
+        incr slvt $is_slvt
+        if {[sequential $name]} continue
+        incr combinational
+        incr combinational_slvt $is_slvt
+    }
+    list "design, logic cells" $logic $slvt "design, without registers" $combinational $combinational_slvt
+}
+
 # Failing endpoints and the least slack of every class among the endpoints within a window
 set windows {max 300 min 30}
 set table [open $out_dir/${mode}_classes.txt w]
@@ -172,6 +230,16 @@ set paths_file $out_dir/${mode}_paths.txt
 close [open $paths_file w]
 puts $table [format "%-5s %-5s %-5s %-36s %7s %9s %10s  %s" \
                  mode corner check class failing "worst ps" "total ps" "worst endpoint"]
+
+# Endpoints within the window by class, and at SS setup the distinct cells on their worst paths and
+# the SLVT among them, within the window and within 100 ps of failing. Registers, clock gates,
+# macros and ports are left out of the path cells, while the design rows count them as the layout
+# check does.
+set slvt_windows [list [dict get $windows max] 100]
+set window_table [open $out_dir/${mode}_window.txt w]
+puts $window_table [format "%-5s %-5s %-5s %-52s %7s %9s %7s %6s %7s %7s %7s %6s %7s" mode corner check class \
+                        "in [lindex $slvt_windows 0]" "worst ps" cells SLVT "SLVT %" \
+                        "in [lindex $slvt_windows 1]" cells SLVT "SLVT %"]
 
 foreach corner $corners {
     foreach {delay check} {max setup min hold} {
@@ -187,6 +255,10 @@ foreach corner $corners {
             unset -nocomplain worst($class)
         }
         array unset rest_blocks
+        set within {}
+        set least_slack {}
+        set on_path {}
+        set reached {}
         set failing 0
         foreach path_end $path_ends {
             set class [classify $path_end]
@@ -197,6 +269,24 @@ foreach corner $corners {
             }
             puts $listing [format "%-5s %-5s %-5s %-18s %8.1f  %s  from %s" $mode $corner $check $class $slack \
                                [get_full_name $end] [get_full_name [get_property $path_end startpoint]]]
+            set groups [list $class all]
+            if {$class eq "rest"} { lappend groups "rest in [block_of $end]" }
+            foreach group $groups {
+                dict set within $group [get_full_name $end] 1
+                if {![dict exists $least_slack $group] || $slack < [dict get $least_slack $group]} {
+                    dict set least_slack $group $slack
+                }
+            }
+            if {$corner eq "slow" && $check eq "setup"} {
+                set cells [path_cells $path_end]
+                foreach limit $slvt_windows {
+                    if {$slack > $limit} continue
+                    foreach group $groups {
+                        dict set reached $group $limit [get_full_name $end] 1
+                        foreach {name master} $cells { dict set on_path $group $limit $name $master }
+                    }
+                }
+            }
             if {$slack >= 0} continue
             incr failing
             incr count($class)
@@ -230,6 +320,44 @@ foreach corner $corners {
         }
         puts $table ""
 
+        # At SS setup the rest is broken down by module where it comes within 100 ps of failing.
+        set groups [concat $classes all]
+        if {$corner eq "slow" && $check eq "setup"} {
+            foreach group [lsort [dict keys $within "rest in *"]] {
+                if {[dict exists $reached $group [lindex $slvt_windows end]]} { lappend groups $group }
+            }
+        }
+        foreach group $groups {
+            set title [expr {[dict exists $class_title $group] ? [dict get $class_title $group] : "  $group"}]
+            if {$group eq "all"} { set title "all endpoints" }
+            set count_in [expr {[dict exists $within $group] ? [dict size [dict get $within $group]] : 0}]
+            if {$group eq "all"} {
+                set least_text [format %.1f [slack_ps [lindex $all 0]]]
+            } elseif {[dict exists $least_slack $group]} {
+                set least_text [format %.1f [dict get $least_slack $group]]
+            } else {
+                set least_text ">$window"
+            }
+            set row [format "%-5s %-5s %-5s %-52s %7d %9s" $mode $corner $check $title $count_in $least_text]
+            if {$corner eq "slow" && $check eq "setup"} {
+                foreach limit $slvt_windows {
+                    set masters [expr {[dict exists $on_path $group $limit] ? [dict values [dict get $on_path $group $limit]] : {}}]
+                    set slvt [llength [lsearch -all $masters *_ASAP7_75t_SL]]
+                    set ends_in [expr {[dict exists $reached $group $limit] ? [dict size [dict get $reached $group $limit]] : 0}]
+                    if {$limit ne [lindex $slvt_windows 0]} { append row [format " %7d" $ends_in] }
+                    append row [format " %7d %6d %7s" [llength $masters] $slvt [slvt_share [llength $masters] $slvt]]
+                }
+            }
+            puts $window_table $row
+        }
+        if {$corner eq "slow" && $check eq "setup"} {
+            foreach {title cells slvt} [design_cells] {
+                puts $window_table [format "%-5s %-5s %-5s %-52s %7s %9s %7d %6d %7s" $mode $corner $check $title "" "" \
+                                        $cells $slvt [slvt_share $cells $slvt]]
+            }
+        }
+        puts $window_table ""
+
         # Worst path of all, and at the slow corner or on a failure, of each class and of each block
         # of the rest that fails
         path_report [lindex $all 0] "$mode $corner $check, all endpoints" $delay $corner
@@ -246,4 +374,6 @@ foreach corner $corners {
 }
 close $listing
 close $table
+close $window_table
 puts [exec cat $out_dir/${mode}_classes.txt]
+puts [exec cat $out_dir/${mode}_window.txt]
