@@ -5,7 +5,7 @@ SIGNOFF_CI     = build/signoff/ci
 CI_THREADS    ?= 8
 CI_SIGNOFF_CORES ?= 6
 
-.PHONY: test test-model test-units test-function test-eco-function model cases
+.PHONY: test test-model test-units test-function test-eco-function test-fast-function model cases
 
 # The suite: every step runs, failures are tallied, and the last line counts passes and failures.
 # Three lanes run side by side on about 15 cores: sign-off's function group, the flow to placement
@@ -35,7 +35,8 @@ test:
 	    reset-x-bad    "$(MAKE) --no-print-directory xprop-sim-bad" \
 	    mutant-proofs  "$(MAKE) --no-print-directory mutant-proofs" \
 	    eco-function   "$(MAKE) --no-print-directory test-eco-function" \
-	    eco-unit       "$(MAKE) --no-print-directory eco-unit"
+	    eco-unit       "$(MAKE) --no-print-directory eco-unit" \
+	    fast-function  "$(MAKE) --no-print-directory test-fast-function"
 
 # Proofs that two surviving mutants equal the real RTL at their units' ports, with their controls
 .PHONY: mutant-proofs
@@ -97,3 +98,7 @@ scan-leak-bad:
 # Release 1.2: design.json and the bench of the patched copy
 test-eco-function: $(ECO_STAMP)
 	signoff run signoff/bcr_engine_eco.toml --only design,bench -j $(CI_SIGNOFF_CORES) --out $(SIGNOFF_CI)_eco
+
+# Grade fast: its design description and the bench at the grade's clock
+test-fast-function: $(ECO_STAMP)
+	signoff run signoff/bcr_engine_fast.toml --only design,bench -j $(CI_SIGNOFF_CORES) --out $(SIGNOFF_CI)_fast
