@@ -235,3 +235,70 @@ patched copy (``eco/design.json``), and ``tests/unit/fnc1`` is the Code 128 deco
      - With DR-13 the first FNC1 gives no character, and release 1.2 does not mark GS1-128 strings. A
        marker needs a header field and an RTL release.
      - ``doc/interface.rst`` and ``doc/release.rst`` say so.
+
+Release 1.3 review
+------------------
+
+The plan for the fast grade, the narrow revision at 1.1 GHz from release 1.2's RTL, was reviewed before
+its constraints and flow settings were written. Five faults were found, three of them high. The grade's
+bench runs are those of ``fast/design.json``, and its layout is that of run 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-16
+     - A tile link budget that scales with the clock (65% of 0.833 ns, 542 ps) does not hold, because the
+       localizer's 650 ps is an unregistered line-buffer read. At 1.2 GHz ``tile_first`` to
+       ``u_tile_rx.link_beat`` would keep 183 ps for about 145 ps of SLVT logic, a hold buffer, 30 ps of
+       uncertainty and the setup time.
+     - high
+     - The port budgets stay the specification's absolute 650, 450 and 1,000 ps, and the grade is
+       1.1 GHz. In the grade's tree ``link_beat`` sits 2.5 ps from the registers' mean at SS, so
+       ``flow/fast_cts.tcl`` adds no clock buffer, and a later clock lost more to hold repair than it
+       gained. Hold repair counts the link inputs 16 ps late, and the tile link needs no hold buffer.
+     - Sign-off slack of the tile link in both modes and corners (run 16: +18.8 ps setup at SS, +10.8 ps
+       hold at FF, the worst of the grade), and run 16's table of the path before and after with its
+       attempts.
+   * - DR-17
+     - With about a tenth more power the grade drops more than the narrow revision, so the SoC share
+       published for it (1.45% on VDD, 1.88% on VSS) would not carry over if the grade claimed to replace
+       it with nothing changed.
+     - high
+     - The grade claims only the floorplan place (outline, signal and supply pins, bump sites). Its drop,
+       insertion and power are published anew, and the locked limit is the block's share, 2.0% per rail.
+     - Sign-off ``ir`` per rail on the grade (run 16: VDD 1.59%, VSS 1.09%), and the grade's row in the
+       drop table of :doc:`integration`.
+   * - DR-18
+     - Denser M9 straps move the supply pins and the bump sites. Wider M6 straps over the crossbar take
+       the tracks of the 512 bits of bank data.
+     - medium
+     - Any grid change goes on M8 and below, never on M9 or the crossbar's M4 and M6 tracks. The grade's
+       drop (1.59%) needed none, so its grid is the narrow revision's.
+     - The sign-off ``frozen`` check of ports, pins, pin order and outline against release 1.2's narrow
+       DEF (0 changes), and ``make compare-fast-pins``: the DEF pins, the supply pins of the abstract and
+       the east pin file identical to the narrow revision's.
+   * - DR-19
+     - The one-cycle bank grant loop (lane request, arbiter, grant, bank address register, retry, up to
+       380 um of wire) was missing from the plan's path classes, though the specification calls it the
+       tightest path.
+     - high at 1.2 GHz, medium at 1.1 GHz
+     - The grant loop and the lane's lookup accept are a class of their own, and the grade starts from
+       release 1.2's narrow layout timed at 0.909 ns, its failing endpoints listed by class.
+     - Run 15 (the grant loop and lookup accept at +46.5 ps, the tile link, the decoders, the line setup
+       and the Code 128 text write short), ``make fast-classes`` on the grade (+68.2 ps), and the
+       grade's sign-off slack.
+   * - DR-20
+     - A new clock tree moves the mean insertion at the port registers, which the SoC balances to. A move
+       beyond the boundary's hold margin breaks hold at the SoC, and a later tree comes out of the output
+       budgets.
+     - medium
+     - The grade's mean ``clk`` arrival at the port registers stays within 20 ps of the narrow revision's
+       289.3 ps (SS) and 168.2 ps (FF), by the own clock check.
+     - ``make REVISION=fast check-layout``: 295.9 ps (+6.6) at SS and 171.7 ps (+3.5) at FF in run 16, in
+       the README and :doc:`integration`. Its bad input is in ``make check-layout-bad``.

@@ -73,10 +73,12 @@ base      slow    300.1 ps           300.1 ps, skew 33.8  124.9 ps            12
 base      fast    174.4 ps           172.8 ps, skew 22.6  72.6 ps             72.7 ps, skew 3.9
 narrow    slow    289.3 ps           288.5 ps, skew 24.6  117.9 ps            117.9 ps, skew 4.8
 narrow    fast    168.2 ps           166.3 ps, skew 16.9  68.4 ps             68.5 ps, skew 4.1
+fast      slow    295.9 ps           295.4 ps, skew 28.0  118.6 ps            118.6 ps, skew 4.1
+fast      fast    171.7 ps           170.1 ps, skew 19.0  68.7 ps             68.8 ps, skew 4.3
 ========  ======  =================  ===================  ==================  ==================
 
 The figures are mean arrivals after the clock pin, from ``make check-layout`` on the final layouts of
-release 1.1 (run 12). Release 1.0's were 283.3 ps (base) and 290.2 ps (narrow) at the ``clk`` port
+release 1.1 (run 12) and of grade fast (run 16). Release 1.0's were 283.3 ps (base) and 290.2 ps (narrow) at the ``clk`` port
 registers at the slow corner (run 07, which its release layouts repeat exactly). Release 1.2 keeps
 release 1.1's clock tree: on its ECO layouts the same check gives the same figures within 0.1 ps (base
 ``clk`` port registers 300.2 ps, skew 33.8 ps; narrow 289.3 ps, skew 24.7 ps at the slow corner; the fast
@@ -125,6 +127,7 @@ Release  Revision  Workload power  Block drop     SoC share, VDD  SoC share, VSS
 1.1      narrow    32.7 mW         1.55% / 1.12%  1.45%           1.88%
 1.2      base      32.5 mW         1.49% / 1.01%  1.51%           1.99%
 1.2      narrow    32.7 mW         1.55% / 1.12%  1.45%           1.88%
+1.3      fast      35.4 mW         1.59% / 1.09%  1.41%           1.91%
 =======  ========  ==============  =============  ==============  ==============
 
 Both revisions sit on the same bump sites, so with release 1.1 or 1.2 the SoC's grid may drop at most
@@ -161,6 +164,31 @@ toward the 30 characters, and a label whose string with separators is longer is 
 not marked as GS1-128: software that needs to know must tell it from the content, for example from the
 application identifiers. Release 1.1 dropped every FNC1. :doc:`interface` and :doc:`spec/decode` give
 the rule with examples. Nothing else at the ports or registers changes.
+
+Grade fast
+----------
+
+Release 1.3 adds a third product for the SoC stepping that gives the east strip to the neighbour and runs
+its core clock at 1.1 GHz: grade ``fast``, the narrow revision closed at a ``clk`` period of 0.909 ns
+(``make REVISION=fast layout``). It has release 1.2's function and is synthesized anew from the same RTL,
+so its cells, clock tree and wiring are its own. It takes the narrow revision's place in the floorplan:
+the outline, every signal and supply pin (position, layer and shape) and the east pin file are release
+1.2's narrow ones, so the floorplan, the bump sites and the neighbour's pin file stay as they are
+(``make compare-fast-pins``). ``hclk``, scan shift and every port budget are unchanged; the budgets stay
+absolute, so the localizer keeps its 650 ps.
+
+Its clock insertion, drop and power are its own, and the SoC must time and analyse the grade from its own
+views. The tree lands the ``clk`` port registers 6.6 ps later than the narrow revision's at the slow corner
+and 3.5 ps later at the fast one (the table above), within the 20 ps that the SoC's balance of the narrow
+block allows. The grade draws 35.4 mW on the workload (goal 44 mW at 1.1 GHz) and drops 1.59% on VDD and
+1.09% on VSS, so on the same bump sites the SoC's grid may drop 1.41% on VDD and 1.91% on VSS, slightly
+less on VDD than with the narrow revision (table above). The block's limit for the grade is 2.0% per rail,
+which leaves the SoC at least 1.0%. The analysis adds 1.65 mW for each tile bank and 1.1 mW for each other
+macro, the narrow revision's estimates scaled to the clock. The figures are from run 16.
+
+The grade's hand-off is ``RELEASE=1.3`` of ``REVISION=fast``: ``make REVISION=fast RELEASE=1.3 handoff
+check-views`` writes ``build/handoff/fast/1.3/bcr_engine_fast_1.3.*``, tagged ``bcr_engine fast release
+1.3``, with the constraints and timing models at 0.909 ns, which the check requires.
 
 Hand-off views
 --------------

@@ -1,6 +1,105 @@
 Release notes
 =============
 
+Release 1.3: grade fast
+-----------------------
+
+Release 1.3 adds grade ``fast``, the narrow revision closed at 1.1 GHz (``clk`` 0.909 ns at SS, 0.63 V,
+100 C) for the SoC stepping that gives the east strip to the neighbour and raises its core clock, so that
+a tile is read in at most 2.73 us instead of 3.0 us. It has release 1.2's function: the frozen RTL with
+``eco/rtl.patch``, synthesized anew at 0.909 ns with the frozen synthesis script, with no RTL change. It
+takes the narrow revision's place in the SoC: the same outline, and every signal and supply pin at the
+same position, layer and shape. Releases 1.1 and 1.2 of both revisions are unchanged and still built and
+signed off by ``make signoff``.
+
+Why 1.1 GHz
+~~~~~~~~~~~
+
+The tile link sets the grade. The localizer's 650 ps is an unregistered line-buffer read that a faster
+clock does not shorten, so the port budgets stay the specification's absolute figures (DR-16). At
+0.909 ns the grade's tile link keeps +18.8 ps at SS, with 139 ps from the port to ``link_beat``'s D pin
+(the input buffer and four SLVT gates) against a capture that sign-off derates 5% early. At
+1.2 GHz the same path would miss by about 57 ps, which no sizing, threshold or clock change can give
+back; it would take an RTL change, a register behind the input, which is a later release with its own
+review.
+
+Method
+~~~~~~
+
+Release 1.2's narrow layout was first timed at 0.909 ns with the grade's constraints, and its failing
+endpoints sorted by class (run 15). The grade was then synthesized and laid out as its own flow variant
+(``flow/config_fast.mk``, run 16): narrow floorplan, grid, bump sites and spare grid, its own eight scan
+chains and clock tree, the SRAM clock taps of release 1.1, and the narrow revision's repair. Each idea was
+judged on the flow's final report, a layout taking about three minutes. Synthesis at 0.909 ns closed the
+decoder arithmetic, the line setup and the Code 128 text write without any remapping of adders, and the
+first layout missed only the tile link, by 15.4 ps at sign-off, because the stock repair after global
+routing had put a hold buffer between ``tile_first`` and its input buffer. A later ``link_beat`` clock
+(one clock buffer, about 30 ps) cost more in hold repair than it gained in setup (-58.9 and -87.5 ps).
+What closed it is the hold target of the link inputs: repair counts them 16 ps late instead of 8, which
+the routed extraction returns, and the tile link needs no hold buffer. Run 16 gives every attempt.
+
+By class, with the flow's parasitics (``make fast-analysis`` and ``make fast-classes``), setup at SS and
+the SLVT share of the cells on the worst paths that come within 100 ps of failing:
+
+=====================================  ============  ============  =============  ==================
+Class                                  Narrow 1.2,   Narrow 1.2,   Grade fast,    SLVT, narrow 1.2 /
+                                       1.0 ns        0.909 ns      0.909 ns       grade fast
+=====================================  ============  ============  =============  ==================
+Tile link input                        +59.7 ps      -31.3 ps      +14.5 ps       2.9% / 7.3%
+Bank grant loop, lane lookup accept    +137.5 ps     +46.5 ps      +68.2 ps       15.5% / 31.3%
+Decoder arithmetic                     +63.1 ps      -27.9 ps      +35.5 ps       24.6% / 23.0%
+Clock-gate enables                     +158.8 ps     +67.8 ps      +136.4 ps      67.5% / none
+SRAM reads                             +292.1 ps     +201.1 ps     +192.7 ps      none / none
+Rest (Code 128 text write, line        +58.9 ps      -32.1 ps      +27.8 ps       27.3% / 31.1%
+setup, vote table address)
+=====================================  ============  ============  =============  ==================
+
+Narrow 1.2 at 1.0 ns is run 15 at 0.909 ns plus the 91 ps, which moved every class by exactly that. A
+class whose paths all keep more than 100 ps has no share. Over the whole design SLVT is 2.03% of the
+logic cells in the grade and 2.08% in the narrow revision, by the own layout check, against a limit of
+35%.
+
+Figures
+~~~~~~~
+
+The sign-off command's figures of the grade, with its own extraction and 5% OCV, at the worst mode of
+each corner, against release 1.2's narrow revision (run 14):
+
+==============================================  ====================  ====================
+Target (specification, or goal of the grade)    Narrow 1.2            Grade fast
+==============================================  ====================  ====================
+``clk`` period at SS                            1.0 ns                0.909 ns
+Setup slack at SS / FF                          +59.9 / +176.2 ps     +18.8 / +110.0 ps
+Hold slack at SS / FF                           +34.4 / +11.9 ps      +28.8 / +10.8 ps
+Port-register skew, at most 50 ps               7.8 ps                11.3 ps
+Workload power, at most 40 / 44 mW (goal)       32.7 mW               35.4 mW
+Static IR drop VDD / VSS, at most 2.0%          1.55% / 1.12%         1.59% / 1.09%
+``clk`` port registers, own check, SS / FF      289.3 / 168.2 ps      295.9 / 171.7 ps
+Synthesized cells                               56,615                56,673
+Logic cells placed (own check)                  74,692                76,444
+SLVT share (own check), at most 35%             2.08%                 2.03%
+Utilization (own check)                         55.98%                56.35% (at most 60%)
+Routed wire                                     464.0 mm              392.7 mm
+Coverage, lines and branches, 90%               95.0%, 92.4%          95.0%, 92.4%
+Mutants caught, 85% of 30 and 70% of 20         27 of 30, 17 of 20    27 of 30, 17 of 20
+==============================================  ====================  ====================
+
+Power rose by 8%, less than the clock's 10%, because the SRAM estimate rose with it but the grade's
+logic has 15% less wire. The grade's grid is the narrow revision's, since the drop stayed below 2.0%.
+The sign-off ``frozen`` check finds no change of ports, pins, pin order or outline against release 1.2's
+narrow layout, and ``make compare-fast-pins`` finds the pins of the DEF, the supply pins of the
+abstract and the east pin file identical. The figures are run 16's.
+
+The bench
+~~~~~~~~~
+
+The grade runs release 1.2's bench with its clocks in ``fast/design.json``. The bench generates its clock
+at 1 ps resolution, so a period of 0.909 ns runs at 0.910 ns, while the bench places its stimulus by the
+nominal period. At exactly 0.909 ns the stimulus drifts onto the clock edge and every run fails; at the
+0.910 ns that the simulator makes of it all twelve runs pass, as they do at 1.0 ns. The design
+description gives 0.910 ns, and ``make fast-bench`` keeps the runs at 0.909 ns as a listed miss, which
+fails if any of them starts to pass. Static timing is at 0.909 ns.
+
 Release 1.2
 -----------
 
