@@ -141,6 +141,10 @@ doc/images/layout_narrow.png: build/picture/narrow/routed.png
 	mkdir -p $(dir $@)
 	convert $< -resize 800x -colors 64 PNG8:$@
 
+doc/images/layout_fast.png: build/picture/fast/routed.png
+	mkdir -p $(dir $@)
+	convert $< -resize 800x -colors 64 PNG8:$@
+
 # Sign-off of both revisions in both releases, and of grade fast. Release 1.1: each layout to GDS from
 # the one netlist. Release 1.2: the patched copy, its synthesis and the metal-only ECO on each release
 # 1.1 layout. Release 1.3: grade fast, the patched copy synthesized at 0.909 ns and laid out in the

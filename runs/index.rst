@@ -153,3 +153,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - n/a
      - n/a
      - 12,346 (narrow, release 1.2)
+   * - :doc:`16 fast grade <2026-12-21-16-fast-grade>`
+     - ``f135062``
+     - sign-off of grade fast at 909 ps (every check but ``record``, which a ``--record`` run then wrote); five layouts before it tried the tile link's clock, its port nets and its hold target
+     - +18.8 (909 ps)
+     - 0
+     - +10.8 (fast corner)
+     - 0
+     - 0
+     - 12,481 (grade fast)
