@@ -6,23 +6,29 @@ the tile's angle, locates the bar edges to a sixteenth of a pixel, decodes EAN-1
 Code 39 and Interleaved 2 of 5 with their check digits, and sends a string on the result stream once three
 scanlines of the tile agree. It is one flat block in ASAP7 at 1.0 GHz (slow corner), with three scanline
 lanes, about 56,000 cells and eleven SRAM macros, and it ships in two revisions from one netlist: the base
-outline and a narrow one whose east strip goes to the neighbouring block.
+outline and a narrow one whose east strip goes to the neighbouring block. Release 1.3 adds a third
+product, grade `fast`: the narrow outline closed at 1.1 GHz from a synthesis of its own.
 
 ![Routed base revision](doc/images/layout.png)
 
-**Status.** Release 1.2 is signed off in both revisions. `make release-signoff` from a clean clone of
-commit `356ef22` (run 14, `runs/2026-12-21-14-release.rst`) gave SIGNOFF PASS under the sign-off
-command's release bars for all four configurations, release 1.1 and release 1.2 of the base and of the
-narrow revision, with the locked limits compared, and every own check passed (28 of 28 steps,
-103 minutes). Release 1.2 reports a Code 128 FNC1 after the first value as GS (0x1D), so that
+**Status.** Release 1.3 adds grade `fast`, the narrow revision at 1.1 GHz (`clk` 0.909 ns at SS),
+synthesized anew from release 1.2's RTL with no RTL change, in the narrow outline with every signal and
+supply pin of release 1.2's narrow revision. STATUS_RUN Its sign-off run on
+the layout of run 16 (`runs/2026-12-21-16-fast-grade.rst`) gave +18.8 ps of setup at SS and +10.8 ps of
+hold at FF, 35.4 mW and a drop of 1.59% (VDD) and 1.09% (VSS). The release note (`doc/release.rst`)
+gives why 1.1 GHz and not more, the method by path class and the figures against release 1.2's narrow
+revision, and the integration notes (`doc/integration.rst`) the grade's insertion, drop and SoC share.
+The grade's layout is `doc/images/layout_fast.png`. `signoff/pending` is empty.
+
+Release 1.2 is signed off in both revisions: `make release-signoff` from a clean clone of commit
+`356ef22` (run 14, `runs/2026-12-21-14-release.rst`) gave SIGNOFF PASS for its four configurations.
+Release 1.2 reports a Code 128 FNC1 after the first value as GS (0x1D), so that
 software can split GS1-128 element strings. It is a metal-only ECO on the routed release 1.1 databases:
 46 spare gates rewired in each revision, no cell added, removed, moved or resized, 99 nets rerouted in
-the base and 106 in the narrow revision. The release note (`doc/release.rst`) gives the method and
-the figures against release 1.1, and the integration notes (`doc/integration.rst`) the rule for
-software. The pictures `doc/images/eco_base_decoder0.png` and `doc/images/eco_narrow_decoder0.png` show
-the rewired spare gates and their nets around decoder 0. The frozen tree (RTL at commit `c9d95e6`, scripts, testbench and case sets) is unchanged;
-release 1.2's changes are patches in `eco/` applied to a copy under `build/eco/src`. `signoff/pending`
-is empty.
+the base and 106 in the narrow revision. The pictures `doc/images/eco_base_decoder0.png` and
+`doc/images/eco_narrow_decoder0.png` show the rewired spare gates and their nets around decoder 0. The
+frozen tree (RTL at commit `c9d95e6`, scripts, testbench and case sets) is unchanged; release 1.2's and
+the grade's changes are patches in `eco/` applied to a copy under `build/eco/src`.
 
 Release 1.1 is built from the same tree: `make REVISION=base layout` (and `narrow`) gives its layouts,
 `make REVISION=base RELEASE=1.1 handoff check-views` its views in `build/handoff/base/1.1/`, and
@@ -32,31 +38,31 @@ release-signoff`). Release 1.0 (RTL `d963505`) stays buildable: clone the reposi
 
 ## Targets and results
 
-All figures are from run 14. Slack is the sign-off command's, with its own extraction and 5% OCV, in
+All figures of release 1.2 are from run 14, the grade's from run 16. Slack is the sign-off command's, with its own extraction and 5% OCV, in
 both modes at the slow and fast corners; the worst mode is given. Release 1.1's figures, from the same
 run, equal run 12's.
 
-| Target (specification, or goal of the release) | Base 1.2 | Narrow 1.2 |
-|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup uncertainty | setup slack +49.3 ps (SS), +168.7 ps (FF); release 1.1 +49.4, +167.3 | +59.9 ps (SS), +176.2 ps (FF); release 1.1 +61.9, +175.9 |
-| Hold, 8 ps uncertainty | +18.3 ps (SS), +11.1 ps (FF) | +34.4 ps (SS), +11.9 ps (FF) |
-| AHB-Lite clock 400 MHz, scan shift 100 MHz | met in both modes | met in both modes |
-| Port budgets: tile link 650 ps, result stream 450 ps, AHB, scan, clock and reset 1.0 ns | met; port registers within 9.9 ps of their mean arrival (limit 50 ps) | met; within 7.8 ps |
-| Outline 1.6:1, long east-west; die area at most 41,711 um2 | 258.336 x 161.460 um (41,711 um2) | 230.850 x 161.460 um (37,273 um2), east strip given away |
-| Utilization: base 50%, narrow 56% | 50.22% | 55.98% |
-| Signals on M1 to M7, M8 and M9 power | met (sign-off `routing`) | met |
-| Workload power at most 40 mW (goal) | 32.5 mW, as release 1.1 | 32.7 mW, as release 1.1 |
-| Static IR drop 3% per rail; at most 2.0% (goal) | VDD 1.49%, VSS 1.01%, as release 1.1 | VDD 1.55%, VSS 1.12%, as release 1.1 |
-| SLVT at most 35% of cells | 1.86% | 2.08% |
-| No cell added, removed, moved or resized in the ECO (goals of release 1.2) | 0, 0, 0, 0; 99 nets rerouted | 0, 0, 0, 0; 106 nets rerouted |
-| Frozen against release 1.1: base layers, ports, pins, pin order, outline, clock tree | 0 changes (sign-off `frozen`) | 0 changes |
-| North and south pins identical, east order kept | | `make compare-pins` on the ECO layouts: identical, order kept; east pin file of release 1.2 equal to release 1.1's |
-| One netlist for both revisions | | the same 46 edits on the same netlist; sign-off `equiv` and `rtl` prove each ECO layout against the patched RTL |
-| At most 600 cycles per line a lane carries, at the worst orientation | 395 (1,973 cycles over 5 lines per lane, angle 832, pitch 48) | same netlist |
-| About 50,000 cells | 56,615 at the patched RTL's synthesis; the layout holds release 1.1's 56,174 | same |
-| Bench, coverage 90%, mutants | 12 of 12 bench runs (release 1.1's 11 and `fnc1`), 94.98% lines, 92.41% branches, 27 of 30 and 17 of 20 mutants killed | same |
-| Clock insertion and skew (own check, SS) | `clk` 300.2 ps mean, 33.8 ps skew; `hclk` 124.9 ps, 3.4 ps | `clk` 288.5 ps, 24.7 ps; `hclk` 117.9 ps, 4.8 ps |
-| SRAM clock pins within 25 ps of their registers' mean (own check, both corners) | -19.2 to +24.0 ps at SS, 559 hold buffers at SRAM inputs | -19.3 to +21.1 ps, 909 |
+| Target (specification, or goal of the release) | Base 1.2 | Narrow 1.2 | Grade fast 1.3 |
+|---|---|---|---|
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup uncertainty | setup slack +49.3 ps (SS), +168.7 ps (FF); release 1.1 +49.4, +167.3 | +59.9 ps (SS), +176.2 ps (FF); release 1.1 +61.9, +175.9 | 1.1 GHz (0.909 ns): +18.8 ps (SS), +110.0 ps (FF) |
+| Hold, 8 ps uncertainty | +18.3 ps (SS), +11.1 ps (FF) | +34.4 ps (SS), +11.9 ps (FF) | +28.8 ps (SS), +10.8 ps (FF) |
+| AHB-Lite clock 400 MHz, scan shift 100 MHz | met in both modes | met in both modes | met in both modes |
+| Port budgets: tile link 650 ps, result stream 450 ps, AHB, scan, clock and reset 1.0 ns | met; port registers within 9.9 ps of their mean arrival (limit 50 ps) | met; within 7.8 ps | met, the same absolute budgets; within 11.3 ps |
+| Outline 1.6:1, long east-west; die area at most 41,711 um2 | 258.336 x 161.460 um (41,711 um2) | 230.850 x 161.460 um (37,273 um2), east strip given away | 230.850 x 161.460 um, the narrow outline; every pin of narrow 1.2 (`make compare-fast-pins`) |
+| Utilization: base 50%, narrow 56% | 50.22% | 55.98% | 56.35% (own check, at most 60%) |
+| Signals on M1 to M7, M8 and M9 power | met (sign-off `routing`) | met | met |
+| Workload power at most 40 mW (goal) | 32.5 mW, as release 1.1 | 32.7 mW, as release 1.1 | 35.4 mW (goal 44 mW) |
+| Static IR drop 3% per rail; at most 2.0% (goal) | VDD 1.49%, VSS 1.01%, as release 1.1 | VDD 1.55%, VSS 1.12%, as release 1.1 | VDD 1.59%, VSS 1.09% (limit 2.0%) |
+| SLVT at most 35% of cells | 1.86% | 2.08% | 2.03%; by class in `doc/release.rst` |
+| No cell added, removed, moved or resized in the ECO (goals of release 1.2) | 0, 0, 0, 0; 99 nets rerouted | 0, 0, 0, 0; 106 nets rerouted | n/a (own layout) |
+| Frozen against release 1.1: base layers, ports, pins, pin order, outline, clock tree | 0 changes (sign-off `frozen`) | 0 changes | against narrow 1.2: ports, pins, pin order, outline 0 changes |
+| North and south pins identical, east order kept | | `make compare-pins` on the ECO layouts: identical, order kept; east pin file of release 1.2 equal to release 1.1's | every signal and supply pin and the east pin file identical to narrow 1.2 |
+| One netlist for both revisions | | the same 46 edits on the same netlist; sign-off `equiv` and `rtl` prove each ECO layout against the patched RTL | its own synthesis of release 1.2's RTL; `equiv` and `rtl` prove it |
+| At most 600 cycles per line a lane carries, at the worst orientation | 395 (1,973 cycles over 5 lines per lane, angle 832, pitch 48) | same netlist | 395, cycles unchanged (2.73 us a tile) |
+| About 50,000 cells | 56,615 at the patched RTL's synthesis; the layout holds release 1.1's 56,174 | same | 56,673 synthesized, 76,444 logic cells placed |
+| Bench, coverage 90%, mutants | 12 of 12 bench runs (release 1.1's 11 and `fnc1`), 94.98% lines, 92.41% branches, 27 of 30 and 17 of 20 mutants killed | same | 12 of 12 at 0.910 ns (listed miss at 0.909 ns), 94.98%, 92.41%, 27 of 30 and 17 of 20 |
+| Clock insertion and skew (own check, SS) | `clk` 300.2 ps mean, 33.8 ps skew; `hclk` 124.9 ps, 3.4 ps | `clk` 288.5 ps, 24.7 ps; `hclk` 117.9 ps, 4.8 ps | `clk` 295.4 ps, 28.0 ps; port registers 295.9 ps SS, 171.7 ps FF (within 20 ps of narrow's 289.3, 168.2) |
+| SRAM clock pins within 25 ps of their registers' mean (own check, both corners) | -19.2 to +24.0 ps at SS, 559 hold buffers at SRAM inputs | -19.3 to +21.1 ps, 909 | -22.0 to +24.2 ps at SS, 1,078 |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -64,6 +70,10 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 | Item | State |
 |---|---|
+| Locked bench at exactly 0.909 ns (grade fast) | the bench makes its clock at 1 ps resolution, so 0.909 ns runs at 0.910 ns, while it places its stimulus by the nominal period; at exactly 0.909 ns the stimulus drifts onto the clock edge and all 12 runs fail. `fast/design.json` gives 0.910 ns, the period the simulator makes, where all 12 pass; `make fast-bench` keeps the 0.909 ns runs as this listed miss and fails if one of them passes. Static timing is at 0.909 ns. The bench is locked, so the fix (drive points from the measured edge) is not made here |
+| Tile link of grade fast (DR-16) | the plan asked for `u_tile_rx.link_beat` clocked at the port registers' mean and one hold buffer behind the input buffer. In the grade's tree `link_beat` already sits 2.5 ps from the mean (midway between early and late), and the 50 ps that sign-off sees between the budget's reference and the capture is the 5% derate on both clock paths, so no clock buffer was added; a clock one buffer later left the tile link 43 to 71 ps worse, through the hold repair it drew (run 16). Hold is met with no hold buffer at all, by counting the link inputs 16 ps late in repair. Setup there is +18.8 ps at SS, hold +10.8 ps at FF |
+| Repair stage of grade fast | the grade met every limit after routing, so no ECO repair stage on the routed database was run or written for it, and no net was routed twice |
+| Above 1.1 GHz | the tile link would miss by about 57 ps at 1.2 GHz; that needs a register behind the tile link input, an RTL change for a later release |
 | GS1-128 strings not marked (DR-15) | release 1.2 reports each FNC1 after the first value as GS but does not mark a string as GS1-128; a leading GS cannot tell it from a set A symbol that holds value 93. A marker needs a header field and an RTL release. Software tells GS1-128 strings from their content |
 | Long labels through the block bench (DR-13, DR-14) | the 30-digit label of DR-13 and the SSCC of DR-14 are 211 and 222 modules long and fit no 128 x 128 tile, so the block bench's `fnc1` set holds short labels (check value 102 in both directions, separators in sets A, B and C, after a change to B and after SHIFT, the worst orientation). The long labels are read by the unit bench `tests/unit/fnc1` at the Code 128 decoder's ports, not through the whole engine |
 | Labels longer than 30 characters with separators | a label whose string with its GS characters exceeds 30 characters, which release 1.1 read without them, is not read in release 1.2, as the specification's limit requires |
@@ -89,11 +99,12 @@ difference follows the scan chains, which keep the base's order, and a chain ord
 | `tb/` | the top-level self-checking testbench, and simulation models of the SRAMs, the clock-gate cell and the reset bypass cells |
 | `model/` | the bit-accurate reference model, the case generator, the orientation sweep, and the Murphi models |
 | `tests/` | case sets (`tests/cases/`), model unit tests, unit benches, the scan shift and four-state benches |
-| `constraints/` | SDC by mode: `func` and `shift` |
+| `constraints/` | SDC by mode: `func` and `shift`, and grade fast's at 0.909 ns (`bcr_engine_fast_*.sdc`) |
+| `fast/` | grade fast's design description (release 1.3) |
 | `flow/` | floorplan, pins, power grid, scan, clock tree and layout settings for OpenROAD-flow-scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `eco/` | release 1.2: the patches of the RTL, model, bench and case sets, the patched copy's design description, and its make include |
-| `signoff/` | sign-off configurations of both revisions and both releases, the locked limits and the list of open items (`signoff/pending`) |
+| `signoff/` | sign-off configurations of both revisions and both releases and of grade fast, the locked limits and the list of open items (`signoff/pending`) |
 | `scripts/` | own checks (floorplan, layout, clocks, pins, views), the bump sites, the picture, the test runner |
 | `doc/` | specification, interface, integration notes, the release note and the design review |
 | `runs/` | the run table and a record of each run that decided something |
@@ -108,9 +119,9 @@ project's sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI suite, in three lanes side by side: sign-off's function group (lock, design, bench, coverage, mutants); synthesis and placement with scan, the floorplan check, equivalence, the early sign-off run and scan shift; the model tests, unit benches, four-state simulation, the mutant proofs, the bad inputs of the own checks, and release 1.2's `design` and `bench` checks and FNC1 unit bench |
+| `make test` | the CI suite, in three lanes side by side: sign-off's function group (lock, design, bench, coverage, mutants); synthesis and placement with scan, the floorplan check, equivalence, the early sign-off run and scan shift; the model tests, unit benches, four-state simulation, the mutant proofs, the bad inputs of the own checks, release 1.2's `design` and `bench` checks and FNC1 unit bench, and grade fast's `design` and `bench` checks |
 | `make synth`, `make place` | synthesis, and layout through global placement with scan stitched |
-| `make layout` | clock tree, routing, GDS and the final DEF; `REVISION=narrow` for the narrow revision, after the base's placement |
+| `make layout` | clock tree, routing, GDS and the final DEF; `REVISION=narrow` for the narrow revision, after the base's placement; `REVISION=fast` for grade fast, from its own synthesis of the patched copy at 0.909 ns |
 | `make check-layout` | own checks of a final layout: utilization, SLVT share, M1 use, pin layers, clock insertion and skew at both corners |
 | `make compare-pins` | north and south pins of the two revisions identical, east order kept |
 | `make handoff`, `make check-views` | the views of a revision for release `RELEASE` (1.2 by default, from the ECO layout; `RELEASE=1.1` from the release 1.1 layout): GDS, LEF, netlist, SPEF, the SDC of each mode, a timing model per mode and corner, and the east pin order, in `build/handoff/REVISION/RELEASE/`, and their check (see `doc/integration.rst`) |
@@ -119,7 +130,11 @@ project's sign-off and is not part of this repository.
 | `make eco-timing`, `make eco-picture` | slack through the edit points in both releases; the picture of the ECO around decoder 0 |
 | `make eco-unit` | the FNC1 unit bench of the Code 128 decoder, on release 1.2 (must pass) and release 1.1 (must fail the cases FNC1 changes) |
 | `make compare-east-pins` | the narrow revision's east pin files of release 1.1 and 1.2 equal |
-| `make signoff` | both revisions of both releases from a clean checkout to GDS, the whole sign-off run of the four configurations, and every own check on all four layouts; the last line counts passes and failures |
+| `make compare-fast-pins` | grade fast against narrow 1.2: the DEF's signal and supply pins and outline, the abstract's supply pins and the east pin file identical |
+| `make fast-analysis`, `make fast-classes` | failing endpoints and least slack by path class, with the SLVT share on their paths, on release 1.2's narrow layout at 0.909 ns and on the grade's layout |
+| `make fast-bench` | the locked bench of release 1.2 at the grade's design period (must pass) and at exactly 0.909 ns (the listed miss, must fail) |
+| `make layout-reset-x` | the four-state reset run on a final netlist, after `make scan-sim` for the same `SCAN_DIR` |
+| `make signoff` | both revisions of both releases and grade fast from a clean checkout to GDS, the whole sign-off run of the five configurations, and every own check on all five layouts; the last line counts passes and failures |
 | `make release-signoff` | the same with the sign-off command's release bars, under which nothing may stay open |
 | `make scan-wire` | routed wire of both final layouts by kind of net (scan chains, nets shared by chain and function, scan enable, clocks, the rest) |
 | `make chain-order-probe` | the frozen check on a narrow layout with two flops' scan inputs exchanged, which must fail |
