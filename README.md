@@ -13,7 +13,7 @@ product, grade `fast`: the narrow outline closed at 1.1 GHz from a synthesis of 
 
 **Status.** Release 1.3 adds grade `fast`, the narrow revision at 1.1 GHz (`clk` 0.909 ns at SS),
 synthesized anew from release 1.2's RTL with no RTL change, in the narrow outline with every signal and
-supply pin of release 1.2's narrow revision. STATUS_RUN Its sign-off run on
+supply pin of release 1.2's narrow revision. Its sign-off run on
 the layout of run 16 (`runs/2026-12-21-16-fast-grade.rst`) gave +18.8 ps of setup at SS and +10.8 ps of
 hold at FF, 35.4 mW and a drop of 1.59% (VDD) and 1.09% (VSS). The release note (`doc/release.rst`)
 gives why 1.1 GHz and not more, the method by path class and the figures against release 1.2's narrow
