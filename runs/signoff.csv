@@ -33,6 +33,23 @@ bcr_engine_eco,setup_slack_ns,0.049284
 bcr_engine_eco,synth_cells,56615
 bcr_engine_eco,timed_endpoints,72574
 bcr_engine_eco,wire_length_um,396543
+bcr_engine_fast,bench_lines_per_lane,5
+bcr_engine_fast,bench_scan_cycles,1973
+bcr_engine_fast,cell_area_um2,12480.8
+bcr_engine_fast,core_area_um2,36430.3
+bcr_engine_fast,cycles_per_lane_line,394.6
+bcr_engine_fast,die_area_um2,37273
+bcr_engine_fast,excepted_endpoints,2430
+bcr_engine_fast,exceptions,18
+bcr_engine_fast,hold_slack_ns,0.010786
+bcr_engine_fast,max_delays_ns,0.909
+bcr_engine_fast,multicycles,3
+bcr_engine_fast,period_ns,0.909
+bcr_engine_fast,power_mw,35.3673
+bcr_engine_fast,setup_slack_ns,0.018754
+bcr_engine_fast,synth_cells,56673
+bcr_engine_fast,timed_endpoints,72574
+bcr_engine_fast,wire_length_um,392678
 bcr_engine_narrow,bench_lines_per_lane,5
 bcr_engine_narrow,bench_scan_cycles,1973
 bcr_engine_narrow,cell_area_um2,12345.8
