@@ -21,6 +21,16 @@ adders much as at 1.0 ns (2,929 full-adder cells against 2,934), and the decoder
 found 27.9 ps short closes after layout with +35.5 ps, so no adder was remapped. SLVT is 3.1% of the
 synthesized cells.
 
+At placement
+------------
+
+Placed and repaired (``3_place.odb``), with ideal clocks, the grade's constraints (OCV derates and
+uncertainty included) and placement parasitics, the worst setup path at SS keeps +16.1 ps, from
+``g_direction[0].u_dec_code128.total_3[1]`` to ``threshold_4[102]``, followed by the EAN decoder's
+``total35_3[18]`` (+17.2 ps) and the line setup's ``start_y[19]`` (+17.3 ps). Nothing failed setup
+before the clock tree, so the layout went on to the tree. These figures come from a timing session on
+the final run's placed database, made after run 16 with the same settings.
+
 The first layout
 ----------------
 
