@@ -184,7 +184,8 @@ block allows. The grade draws 35.4 mW on the workload (goal 44 mW at 1.1 GHz) an
 1.09% on VSS, so on the same bump sites the SoC's grid may drop 1.41% on VDD and 1.91% on VSS, slightly
 less on VDD than with the narrow revision (table above). The block's limit for the grade is 2.0% per rail,
 which leaves the SoC at least 1.0%. The analysis adds 1.65 mW for each tile bank and 1.1 mW for each other
-macro, the narrow revision's estimates scaled to the clock. The figures are from run 16.
+macro, the narrow revision's estimates scaled to the clock. The figures are from run 16, which the
+release run (run 17, commit ``642730f``) repeated.
 
 The grade's hand-off is ``RELEASE=1.3`` of ``REVISION=fast``: ``make REVISION=fast RELEASE=1.3 handoff
 check-views`` writes ``build/handoff/fast/1.3/bcr_engine_fast_1.3.*``, tagged ``bcr_engine fast release

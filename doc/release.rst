@@ -54,8 +54,8 @@ Rest (Code 128 text write, line        +58.9 ps      -32.1 ps      +27.8 ps     
 setup, vote table address)
 =====================================  ============  ============  =============  ==================
 
-Narrow 1.2 at 1.0 ns is run 15 at 0.909 ns plus the 91 ps, which moved every class by exactly that. A
-class whose paths all keep more than 100 ps has no share. Over the whole design SLVT is 2.03% of the
+Run 15 also timed the narrow layout with release 1.2's own constraints at 1.0 ns, which moved every class
+by exactly the 91 ps. A class whose paths all keep more than 100 ps has no share. Over the whole design SLVT is 2.03% of the
 logic cells in the grade and 2.08% in the narrow revision, by the own layout check, against a limit of
 35%.
 
@@ -88,7 +88,17 @@ Power rose by 8%, less than the clock's 10%, because the SRAM estimate rose with
 logic has 15% less wire. The grade's grid is the narrow revision's, since the drop stayed below 2.0%.
 The sign-off ``frozen`` check finds no change of ports, pins, pin order or outline against release 1.2's
 narrow layout, and ``make compare-fast-pins`` finds the pins of the DEF, the supply pins of the
-abstract and the east pin file identical. The figures are run 16's.
+abstract and the east pin file identical. The figures are run 16's, which run 17 repeated.
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``make release-signoff`` in a fresh clone of commit ``642730f``, with an empty build folder and beside the
+project's locked limits, built every layout of releases 1.1 and 1.2 and the grade's, and gave SIGNOFF PASS
+under the sign-off command's release bars for all five configurations (run 17). All 36 steps of ``make
+signoff`` passed in 116 minutes, among them the grade's scan shift, four-state run, layout and clock
+checks, views as release 1.3, pin comparison and bench. The final DEFs of releases 1.1 and 1.2 are run
+14's byte for byte, and the grade's is run 16's, so every figure above is also the release run's.
 
 The bench
 ~~~~~~~~~

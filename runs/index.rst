@@ -162,3 +162,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - 0
      - 0
      - 12,481 (grade fast)
+   * - :doc:`17 release 1.3 <2026-12-22-17-release>`
+     - ``642730f``
+     - releases 1.1 and 1.2 of both revisions and grade fast from a clean clone with the release bars; SIGNOFF PASS for all five configurations, 36 of 36 own steps; releases 1.1 and 1.2 byte for byte as run 14, the grade as run 16
+     - +49.3 (base), +59.9 (narrow), release 1.2; +18.8 (grade fast, 909 ps)
+     - 0
+     - +11.1 (base), +11.9 (narrow), +10.8 (grade fast), fast corner
+     - 0
+     - 0
+     - 12,429 (base), 12,346 (narrow), 12,481 (grade fast)

@@ -13,9 +13,12 @@ product, grade `fast`: the narrow outline closed at 1.1 GHz from a synthesis of 
 
 **Status.** Release 1.3 adds grade `fast`, the narrow revision at 1.1 GHz (`clk` 0.909 ns at SS),
 synthesized anew from release 1.2's RTL with no RTL change, in the narrow outline with every signal and
-supply pin of release 1.2's narrow revision. Its sign-off run on
-the layout of run 16 (`runs/2026-12-21-16-fast-grade.rst`) gave +18.8 ps of setup at SS and +10.8 ps of
-hold at FF, 35.4 mW and a drop of 1.59% (VDD) and 1.09% (VSS). The release note (`doc/release.rst`)
+supply pin of release 1.2's narrow revision. `make release-signoff` from a clean clone of commit
+`642730f` (run 17, `runs/2026-12-22-17-release.rst`) gave SIGNOFF PASS under the sign-off command's
+release bars for all five configurations, releases 1.1 and 1.2 of both revisions and the grade, with the
+locked limits compared, and all 36 steps of `make signoff` passed in 116 minutes. Releases 1.1 and 1.2
+came out byte for byte as in run 14. The grade gives +18.8 ps of setup at SS and +10.8 ps of hold at FF,
+35.4 mW and a drop of 1.59% (VDD) and 1.09% (VSS); run 16 (`runs/2026-12-21-16-fast-grade.rst`) closed it. The release note (`doc/release.rst`)
 gives why 1.1 GHz and not more, the method by path class and the figures against release 1.2's narrow
 revision, and the integration notes (`doc/integration.rst`) the grade's insertion, drop and SoC share.
 The grade's layout is `doc/images/layout_fast.png`. `signoff/pending` is empty.
@@ -38,7 +41,7 @@ release-signoff`). Release 1.0 (RTL `d963505`) stays buildable: clone the reposi
 
 ## Targets and results
 
-All figures of release 1.2 are from run 14, the grade's from run 16. Slack is the sign-off command's, with its own extraction and 5% OCV, in
+All figures of release 1.2 are from run 14, the grade's from run 17, which equal run 16's. Slack is the sign-off command's, with its own extraction and 5% OCV, in
 both modes at the slow and fast corners; the worst mode is given. Release 1.1's figures, from the same
 run, equal run 12's.
 
@@ -78,7 +81,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 | Long labels through the block bench (DR-13, DR-14) | the 30-digit label of DR-13 and the SSCC of DR-14 are 211 and 222 modules long and fit no 128 x 128 tile, so the block bench's `fnc1` set holds short labels (check value 102 in both directions, separators in sets A, B and C, after a change to B and after SHIFT, the worst orientation). The long labels are read by the unit bench `tests/unit/fnc1` at the Code 128 decoder's ports, not through the whole engine |
 | Labels longer than 30 characters with separators | a label whose string with its GS characters exceeds 30 characters, which release 1.1 read without them, is not read in release 1.2, as the specification's limit requires |
 | Nets the ECO's detailed route moved | beside the touched nets (98 in the base, 101 in the narrow revision), the router moved short pieces of 1 net in the base and 5 in the narrow revision at pins next to the rewired spares, among them the clock leaf net `clknet_leaf_40_clk` in the narrow revision (its drop from M7 to one pin moved by about 0.1 um). No clock net was protected from the ECO route; the sign-off `frozen` check finds the clock tree unchanged and the own clock check gives release 1.1's figures within 0.1 ps |
-| Sign-off `rtl` check | 92 (release 1.1) and 94 (release 1.2) of 51,828 compare points, registers of the resamplers among them, rest on 20,000 random cycles rather than a proof, as the check's note says; the `equiv` check and, for the ECO, the pre-route proof are full proofs |
+| Sign-off `rtl` check | 92 (release 1.1), 94 (release 1.2) and 102 (grade fast) of 51,828 compare points, registers of the resamplers among them, rest on 20,000 random cycles rather than a proof, as the check's note says; the `equiv` check and, for the ECO, the pre-route proof are full proofs |
 | Surviving mutants | 3 of 30 (lane 1's grant delay bit behind a clock-gate enable, a lost reset of a resampler valid, a Code 39 clock gate held open) and 3 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`) survive, the same six mutations as in release 1.0 (draw numbers 7, 17, 21, 90, 98, 103 since the SRAM gates added sites). The locked block bench catches none of them. Unit benches outside it now catch three (the Code 39 gate held open, the resampler valid's reset, the Code 39 candidate tile) and pass on the other three. Of these, `make mutant-proofs` proves the Code 128 and I2of5 mutants equal to the real decoders at their ports by k-induction, and the lane fetch mutant rests on reasoning and simulation (`doc/spec/decode.rst`). The equivalence checker's runs on the whole engine against the frozen RTL of release 1.0 (`make mutant-equiv`) gave no answer (run 08), and the sign-off configuration lists none as equivalent. The bars (85% and 70%) are met |
 | SRAM clock taps | a gate taps whole levels of the tree, about 45 ps apart at SS, so a macro lands up to 24 ps after its registers' mean (limit 25 ps) and the late macros take more input hold buffers (132 at each of tile banks 4 and 5 in the base, 254 at the vote SRAM in the narrow revision). A tap through a delay buffer between two levels was not tried |
 | Gated SRAM faults (DR-11) | a gate enable or `ce_in` tied to 1 changes no output of the block, so only the unit bench `tests/unit/sram_gate` catches it, not the locked block bench |
