@@ -240,8 +240,9 @@ Release 1.3 review
 ------------------
 
 The plan for the fast grade, the narrow revision at 1.1 GHz from release 1.2's RTL, was reviewed before
-its constraints and flow settings were written. Five faults were found, three of them high. The grade's
-bench runs are those of ``fast/design.json``, and its layout is that of run 16.
+its constraints and flow settings were written. Five faults were found: two high, one high at 1.2 GHz
+but medium at 1.1 GHz, and two medium. The grade's bench runs are those of ``fast/design.json``, and its
+layout is that of run 16, which the release run (run 17) repeated.
 
 .. list-table::
    :header-rows: 1
