@@ -91,7 +91,8 @@ CI
 ``.ci/run`` in another clean clone of ``642730f``, with an empty ``HOME`` and only ``PATH`` in its
 environment, passed its 23 steps in 16 minutes (949 s), beside this release run and with four flow
 threads and three sign-off workers instead of eight and six. Its longest lane is sign-off's function
-group (948 s).
+group (948 s). A second dry run, on a clean clone of the records commit ``979a790`` with the machine to
+itself and the suite's own thread counts, passed the same 23 steps in 9 minutes (522 s).
 
 What was not done
 -----------------
