@@ -241,7 +241,11 @@ and ``res_ready`` are both 1, and the consumer may hold ``res_ready`` low for an
      - line mask
      - The three scanlines that agreed: bit ``k`` is 1 for each of the three lowest-numbered scanlines
        of the tile that read the string
-   * - [63:39]
+   * - [39]
+     - GS1-128 mark
+     - 1 for a Code 128 string whose first value after the start character is FNC1 (a GS1-128
+       symbol), 0 in every other packet (release 2.0; 0 in releases 1.x)
+   * - [63:40]
      - 0
      -
 
@@ -253,11 +257,19 @@ In Code 128, release 1.2 reports every FNC1 after the first value as GS (0x1D), 
 of a GS1-128 label arrive separated. Release 1.1 reported no character for any FNC1. The leading FNC1
 gives no character in both releases, so a label without separators gives the same string in both. A
 GS counts toward the length, and a label whose string with separators exceeds 30 characters is not
-read. Release 1.2 does not mark a string as GS1-128. The header has no field for a symbology
-modifier, and a leading character could not mark it uniquely, because code set A also encodes a
-literal GS (value 93).
+read.
 
-A string is sent once per tile per symbology, as soon as three distinct scanlines of the tile agree on
+Release 2.0 marks a GS1-128 string in header bit 39, the GS1-128 mark. The bit is 1 when the Code 128
+symbol's first value after the start character is FNC1, and 0 for every other Code 128 symbol and for
+every other symbology. A leading character could not mark the string uniquely, because code set A also
+encodes a literal GS (value 93): a code set A symbol that starts with value 93 gives a leading GS and
+mark 0. The mark is the symbology modifier that a host reports in the symbology identifier ``]C1``.
+The leading FNC1 still gives no character, so the string and the length are those of release 1.2, and
+a consumer of release 1.x reads bit 39 as 0 and sees the packet it knew. Three scanlines agree on a
+string only when they also agree on its mark, so one tile can send the same characters twice, once with
+each mark.
+
+A string is sent once per tile per symbology and mark, as soon as three distinct scanlines of the tile agree on
 it, so a tile can give several packets. The order of a tile's packets is free. Every packet of tile
 ``n`` is sent before any packet of tile ``n + 1``. A symbol that the same string repeats in consecutive
 tiles gives one packet in each.

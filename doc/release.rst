@@ -1,6 +1,35 @@
 Release notes
 =============
 
+Release 2.0: the second RTL revision
+------------------------------------
+
+*Draft: the function and its bench. Figures of the products follow with their sign-off run.*
+
+Release 2.0 opens the RTL once and builds all three products (base and narrow at 1.0 GHz, grade
+``fast`` at 1.1 GHz) from one tree. Each change comes from a finding or a failing test:
+
+#. Release 1.2 folded in. The FNC1-as-GS change, shipped in releases 1.2 and 1.3 as patches over a
+   frozen tree, is now the text of ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/``. The function does
+   not change with it. ``eco/`` and the patched copy leave the tree; releases 1.1 to 1.3 are rebuilt from
+   the release 1.3 commit and release 1.0 from its own (README).
+#. GS1-128 mark (DR-15). Header bit 39 of a result packet is 1 for a Code 128 string whose first value
+   after the start character is FNC1, and 0 in every other packet. Bits 63 to 40 stay 0, and the leading
+   FNC1 still gives no character, so a consumer of release 1.x reads bit 39 as 0 and sees the packet it
+   knew. The Code 128 decoders pass the mark with the candidate, and the vote table keeps it in the key:
+   three scanlines agree only on the same string with the same mark (interface, result stream; decode
+   chapter, GS1-128 mark).
+#. Bench timing. The engine's testbench places its stimulus and samples from the clock edges that the
+   simulator makes, not from the nominal period, so it runs at the exact period of each product, the
+   grade's 0.909 ns included, and every design description gives its true period. This closes release
+   1.3's listed miss (all 12 runs failed at exactly 0.909 ns).
+#. Survivors (DR-22). The resampler valid's lost reset (draw 17 of release 1.3) gets a core reset in
+   mid-traffic inside an existing bench run. Draws 7 and 90 change nothing at the block's ports by the
+   decode chapter's argument; each gets a proof of equality at its unit's ports where the equivalence
+   checker gives one, and otherwise stays listed with that reason.
+
+No other RTL change. The tile link's input path stays as it is.
+
 Release 1.3: grade fast
 -----------------------
 

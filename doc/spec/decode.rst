@@ -194,8 +194,35 @@ FNC1 (01)09506000134352 (17)261231 (10)1234        30 digits       the same 30 d
 FNC1 (01)09506000134352 (10)1234 FNC1 (17)261231   30 digits       no result (31 characters)
 =================================================  ==============  ========================
 
-Release 1.2 does not mark a string as GS1-128. The result header has no field for a symbology modifier,
-and a leading character could not mark it uniquely, because code set A encodes a literal GS as value 93.
+GS1-128 mark
+~~~~~~~~~~~~
+
+Release 1.2 could not tell a GS1-128 string from another: the header had no field for a symbology
+modifier, and a leading character could not mark it uniquely, because code set A encodes a literal GS as
+value 93. Release 2.0 adds the GS1-128 mark, one bit that travels with the candidate, the vote entry and
+the result header (bit 39).
+
+* The mark is 1 when the first value after the start character is FNC1 (102), and 0 otherwise. It is
+  decided by the test that already gives the leading FNC1 no character, when that value is interpreted.
+* Every start character clears it. A second start on the same line, after a symbol that failed or
+  before one that succeeds, begins a symbol whose mark is decided by its own first value.
+* The leading FNC1 still gives no character, so string and length are those of release 1.2.
+* The Code 128 decoders of both streams report the mark with the candidate (``cand_gs1``). The EAN and
+  UPC, Code 39 and I2of5 decoders tie it to 0.
+* The vote table keeps it in the key, so three lines agree only on the same string with the same mark.
+  The same characters read with both marks in one tile are two strings and give two packets once each
+  has three lines.
+
+=================================================  ==============  =====
+Values after the start, in set C unless given      String          Mark
+=================================================  ==============  =====
+FNC1 20 89 (check 102)                             ``2089``        1
+20 89                                              ``2089``        0
+93 ``A`` ``B`` (start A)                           GS, ``AB``      0
+10 12 FNC1 20 89                                   ``1012``, GS,   0
+                                                   ``2089``
+FNC1 (01)09506000134352 (17)261231 (10)1234        30 digits       1
+=================================================  ==============  =====
 
 Code 39
 -------
@@ -253,6 +280,8 @@ Port                      Dir     Width  Meaning
 ``cand_symbology``        out     3      0 EAN-13, 1 EAN-8, 2 UPC-A, 3 Code 128, 4 Code 39, 5 I2of5
 ``cand_length``           out     5      characters, 1 to 30
 ``cand_chars``            out     240    character :math:`i` in bits :math:`8i+7 \dots 8i`, ASCII, unused 0
+``cand_gs1``              out     1      GS1-128 mark: the Code 128 symbol's first value is FNC1; 0 in
+                                         the other decoders
 ``cand_line``             out     4      line index of the beat
 ``cand_tile``             out     16     tile tag of the beat
 ``decoder_active``        out     1      clock-gate enable
@@ -277,11 +306,12 @@ Bits        Field
 212:210     symbology
 217:213     length
 232:218     line mask, bit :math:`k` for line :math:`k`
-255:233     0
+233         GS1-128 mark (release 2.0)
+255:234     0
 ==========  =============================================================
 
-The key is bits 217:0. The tag is the key folded onto 8 bits: tag bit :math:`b` is the XOR of the key bits
-whose index is :math:`b` modulo 8. Because a character is 7 bits wide, the fold also rotates each
+The key is bits 217:0 and bit 233, the mark. The tag is the key folded onto 8 bits: tag bit :math:`b` is
+the XOR of the key bits whose index is :math:`b` modulo 8, so the mark enters tag bit 1. Because a character is 7 bits wide, the fold also rotates each
 character by its position, so equal characters at different places do not cancel.
 
 Processing a candidate
@@ -312,8 +342,8 @@ Agreement counts lines, not candidates: the same line read by both a forward and
 read twice, counts once. Because the table sees the lines in order, the result's line mask holds the
 three lowest-numbered lines that read the string, and the same turn decides which candidate a full table
 drops. The model (``vote_tile``) walks the lines in the same order, forward candidates before reverse
-ones, so its masks and drops are exact. A string is sent at most once per tile, because an entry sends
-only on its third line.
+ones, so its masks and drops are exact. A string (with its mark) is sent at most once per tile, because an
+entry sends only on its third line.
 
 Clearing
 ~~~~~~~~
@@ -360,7 +390,7 @@ flip-flops.
 Beat       Contents
 =========  =======================================================================
 header     [15:0] tile tag, [18:16] symbology, [23:19] length, [38:24] line mask,
-           [63:39] 0, with ``res_first``
+           [39] GS1-128 mark, [63:40] 0, with ``res_first``
 1 to 4     characters :math:`8m \dots 8m+7` of beat :math:`m`, character :math:`i` of
            the beat in :math:`[8i+7:8i]`, unused 0
 =========  =======================================================================
