@@ -90,7 +90,8 @@
       "+test=core_reset",
       "+test=bus_reset",
       "+test=review",
-      "+test=angles"
+      "+test=angles",
+      "+test=fnc1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,6 +24,7 @@ CODE39_BY_PATTERN = {int(p, 2): (43 if c == '*' else symbols.CODE39_CHARS.index(
 I2OF5_BY_PATTERN = {int(p, 2): d for d, p in enumerate(symbols.I2OF5)}
 
 MAX_CHARS = 30
+GS = '\x1d'
 
 
 # Module count boundaries in eighths of a module: a distance of x modules counts as m when
@@ -178,15 +179,18 @@ def code128_char(win):
     return CODE128_BY_SIGNATURE.get(signature)
 
 
-def code128_interpret(value, code_set, shift):
-    """Returns (characters, new code set, new shift) for a data value, or None when not allowed."""
+def code128_interpret(value, code_set, shift, first=False):
+    """Returns (characters, new code set, new shift) for a data value. first: the value right after the
+    start character."""
+    if value == 102:
+        return ('' if first else GS), code_set, False
     current = code_set
     if shift:
         current = 1 - code_set
     if current == 2:
         if value < 100:
             return '%02d' % value, code_set, False
-        return '', {100: 1, 101: 0, 102: code_set}[value], False
+        return '', {100: 1, 101: 0}[value], False
     if value < 96:
         if current == 1 or value < 64:
             return chr(value + 32), code_set, False
@@ -228,7 +232,7 @@ def decode_code128(elements, enable):
         else:
             if last is not None:
                 check = (check + count * last) % 103
-                chars, code_set, shift = code128_interpret(last, code_set, shift)
+                chars, code_set, shift = code128_interpret(last, code_set, shift, first=count == 1)
                 if len(text) + len(chars) > MAX_CHARS:
                     active = False
                     continue

@@ -6,7 +6,7 @@ import os
 
 import numpy as np
 
-from model import bcr_model, render, symbols, vote
+from model import bcr_model, decode, render, symbols, vote
 from model.vote import packets
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..'))
@@ -23,6 +23,37 @@ WORST_PITCH = 48
 QUIET = 8
 SMALLEST_MODULE = 1.5
 RATIO = 3.0
+
+
+# Code 128 function values by code set (A, B, C), for the README
+CODE128_FUNCTIONS = [
+    {96: 'FNC3', 97: 'FNC2', 98: 'SHIFT', 99: 'CODE C', 100: 'CODE B', 101: 'FNC4'},
+    {96: 'FNC3', 97: 'FNC2', 98: 'SHIFT', 99: 'CODE C', 100: 'FNC4', 101: 'CODE A'},
+    {100: 'CODE B', 101: 'CODE A'}]
+
+
+def spelled(values):
+    """Code 128 symbol values in words: the start, digit pairs and characters, functions by name and the
+    check value."""
+    words = ['START ' + 'ABC'[values[0] - 103]]
+    code_set, shift = values[0] - 103, False
+    for position, value in enumerate(values[1:], 1):
+        current = 1 - code_set if shift else code_set
+        chars, code_set, shift = decode.code128_interpret(value, code_set, shift, first=position == 1)
+        if value == 102:
+            words.append('FNC1')
+        elif not chars:
+            words.append(CODE128_FUNCTIONS[current][value])
+        elif chars.isprintable():
+            words.append(chars)
+        else:
+            words.append('0x%02X' % ord(chars))
+    return '%s (check %d)' % (' '.join(words), symbols.code128_check(values))
+
+
+def shown(text):
+    """Text for the README: GS as <GS>."""
+    return text.replace(decode.GS, '<GS>')
 
 
 def place(angle, pitch, modules, largest):
@@ -51,16 +82,22 @@ class CaseSet:
                            'overflow': sum(1 for line in lines if line['overflow'])})
 
     def symbol(self, symbology, data, angle, pitch=PITCH, bad_check=False, reverse=False, ratio=RATIO,
-               largest=2.0, **extra):
-        widths, text = symbols.encode(symbology, data, bad_check=bad_check, ratio=ratio)
+               largest=2.0, values=None, **extra):
+        """values: Code 128 symbol values (start first) instead of data."""
+        if values is None:
+            widths, text = symbols.encode(symbology, data, bad_check=bad_check, ratio=ratio)
+            content = '%s "%s"' % (symbols.NAMES[symbology], text)
+        else:
+            widths, _ = symbols.encode_code128('', bad_check=bad_check, values=values)
+            content = 'Code 128 %s' % spelled(values)
         module = place(angle, pitch, sum(widths), largest)
         blur = round(self.rng.uniform(0.4, 0.6), 2)
         noise = round(self.rng.uniform(2.0, 3.0), 2)
         pixels, module = render.render(widths, angle, pitch, self.rng, module=module, reverse=reverse,
                                        blur=blur, noise=noise, **extra)
-        note = '%s "%s"%s, angle %d, module %.2f px, blur %.2f, noise %.2f%s' % (
-            symbols.NAMES[symbology], text, ' (wrong check digit)' if bad_check else '', angle, module, blur,
-            noise, ', reversed' if reverse else '')
+        note = '%s%s, angle %d, module %.2f px, blur %.2f, noise %.2f%s' % (
+            content, ' (wrong check digit)' if bad_check else '', angle, module, blur, noise,
+            ', reversed' if reverse else '')
         if symbology in (symbols.CODE39_ID, symbols.I2OF5_ID):
             note += ', ratio %.1f' % ratio
         if pitch != PITCH:
@@ -100,7 +137,7 @@ class CaseSet:
                     % (self.seed, PITCH, QUIET))
             rows = [('Tile', 'Content', 'Lines read', 'Most records', 'Overflow lines', 'Results')]
             for tag, tile in enumerate(self.tiles):
-                texts = ', '.join('%s "%s" lines 0x%04X' % (symbols.NAMES[r['symbology']], r['text'],
+                texts = ', '.join('%s "%s" lines 0x%04X' % (symbols.NAMES[r['symbology']], shown(r['text']),
                                                            r['line_mask']) for r in tile['results'])
                 rows.append((str(tag), tile['note'], str(tile['read']), str(tile['records']),
                              str(tile['overflow']), texts or 'none'))
@@ -328,8 +365,30 @@ def word_boundary():
     return case
 
 
+def fnc1():
+    case = CaseSet('fnc1', 111, 'Code 128 symbols with FNC1 (value 102) in code sets A, B and C and after SHIFT. '
+                   'An FNC1 right after the start character gives no character, and every later FNC1 gives GS '
+                   '(0x1D, shown as <GS>). Tiles 0 and 1 hold a symbol whose check value is 102, which must '
+                   'not add a GS, read in both directions. Tile 5 is at the worst orientation of the memory '
+                   'path, where three values fit between start and check. Near the diagonals a tile holds at '
+                   'most five, so longer GS1 labels such as an SSCC (eleven values) and the 30-character limit '
+                   'are covered by the unit tests of the model instead.')
+    choices = [([105, 102, 20, 89], 128, False, '2089'),
+               ([105, 102, 20, 89], 640, True, '2089'),
+               ([105, 10, 12, 102, 20, 89], 384, True, '1012' + decode.GS + '2089'),
+               ([105, 102, 10, 100, 33, 102], 896, False, '10A' + decode.GS),
+               ([104, 102, 65, 98, 102, 66], 128, True, 'a' + decode.GS + 'b'),
+               ([103, 33, 102, 34], WORST_ANGLE, False, 'A' + decode.GS + 'B')]
+    for i, (values, angle, reverse, text) in enumerate(choices):
+        pitch = WORST_PITCH if angle == WORST_ANGLE else PITCH
+        tile = case.symbol(symbols.CODE128_ID, None, angle, pitch=pitch, reverse=reverse, values=values)
+        check([r['text'] for r in tile['results']] == [text],
+              'fnc1 tile %d needs one result "%s"' % (i, shown(text)))
+    return case
+
+
 SETS = (workload, symbologies, orientations, overflow, same_string, two_lines, late_third, dark_border, start_quiet,
-        end_quiet, bad_start, word_boundary)
+        end_quiet, bad_start, word_boundary, fnc1)
 
 
 # Read rate: one symbol of each symbology at 1.5 to 1.6 px a module, at every angle where it fits

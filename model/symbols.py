@@ -98,11 +98,16 @@ def code128_values(text):
     return [104] + [ord(c) - 32 for c in text]
 
 
+def code128_check(values):
+    """Check value of the symbol values, start first."""
+    return (values[0] + sum(i * v for i, v in enumerate(values[1:], 1))) % 103
+
+
 def encode_code128(text, bad_check=False, values=None):
     """Returns (widths, text). values may give the symbol values (start first) directly."""
     if values is None:
         values = code128_values(text)
-    check = (values[0] + sum(i * v for i, v in enumerate(values[1:], 1))) % 103
+    check = code128_check(values)
     if bad_check:
         check = _wrong(check, 103)
     widths = []

@@ -5,7 +5,7 @@ SIGNOFF_CI     = build/signoff/ci
 CI_THREADS    ?= 8
 CI_SIGNOFF_CORES ?= 6
 
-.PHONY: test test-model test-units test-function test-eco-function test-fast-function model cases
+.PHONY: test test-model test-units test-function test-fast-function model cases
 
 # The suite: every step runs, failures are tallied, and the last line counts passes and failures.
 # Three lanes run side by side on about 15 cores: sign-off's function group, the flow to placement
@@ -26,16 +26,14 @@ test:
 	    floorplan-bad  "$(MAKE) --no-print-directory check-floorplan-bad" \
 	    layout-bad     "$(MAKE) --no-print-directory check-layout-bad" \
 	    pins-bad       "$(MAKE) --no-print-directory compare-pins-bad" \
-	    east-pins-bad  "$(MAKE) --no-print-directory compare-east-pins-bad" \
-	    fast-pins-bad  "$(MAKE) --no-print-directory compare-fast-pins-bad" \
+	    release-pins-bad "$(MAKE) --no-print-directory compare-release-pins-bad" \
 	    views-bad      "$(MAKE) --no-print-directory check-views-bad" \
 	    views-period-bad "$(MAKE) --no-print-directory check-views-period-bad" \
 	    scan-leak-bad  "$(MAKE) --no-print-directory scan-leak-bad" \
 	    reset-x        "$(MAKE) --no-print-directory xprop-sim" \
 	    reset-x-bad    "$(MAKE) --no-print-directory xprop-sim-bad" \
 	    mutant-proofs  "$(MAKE) --no-print-directory mutant-proofs" \
-	    eco-function   "$(MAKE) --no-print-directory test-eco-function" \
-	    eco-unit       "$(MAKE) --no-print-directory eco-unit" \
+	    fnc1-unit      "bash tests/unit/fnc1/run.sh" \
 	    fast-function  "$(MAKE) --no-print-directory test-fast-function"
 
 # Proofs that two surviving mutants equal the real RTL at their units' ports, with their controls
@@ -95,10 +93,6 @@ scan-leak-bad:
 	grep -q '^BENCH FAIL' $(SCAN_LEAK_DIR)/run.log
 	@echo "scan-leak-bad: the bench failed on the leak of scan_in"
 
-# Release 1.2: design.json and the bench of the patched copy
-test-eco-function: $(ECO_STAMP)
-	signoff run signoff/bcr_engine_eco.toml --only design,bench -j $(CI_SIGNOFF_CORES) --out $(SIGNOFF_CI)_eco
-
 # Grade fast: its design description and the bench at the grade's clock
-test-fast-function: $(ECO_STAMP)
+test-fast-function:
 	signoff run signoff/bcr_engine_fast.toml --only design,bench -j $(CI_SIGNOFF_CORES) --out $(SIGNOFF_CI)_fast

@@ -3,7 +3,7 @@
 import numpy as np
 import pytest
 
-from model import bcr_model, decode, gen_cases, render, symbols
+from model import bcr_model, decode, gen_cases, render, symbols, vote
 
 CASES = [
     (symbols.EAN13, '590123412345', '5901234123457'),
@@ -71,10 +71,78 @@ def test_ratio_and_width_tolerance():
 
 
 def test_code128_code_sets():
-    # start A, control character, CODE B, lower case, CODE C, digit pairs, FNC1 ignored
+    # start A, control character, CODE B, lower case, CODE C, digit pairs, FNC1 as GS
     values = [103, 33, 65, 100, 72, 99, 12, 34, 102]
     widths, _ = symbols.encode_code128('', values=values)
-    assert decode.decode_line(records(widths), 0) == [{'symbology': symbols.CODE128_ID, 'text': 'A\x01h1234'}]
+    assert decode.decode_line(records(widths), 0) == [{'symbology': symbols.CODE128_ID, 'text': 'A\x01h1234\x1d'}]
+
+
+def code128_read(values, direction=0):
+    widths, _ = symbols.encode_code128('', values=values)
+    line = records(widths)
+    if direction:
+        line = line[::-1]
+    return [c['text'] for c in decode.decode_line(line, direction)]
+
+
+# (01)09506000134352 (17)261231 (10)1234
+GTIN_DATE_LOT = [1, 9, 50, 60, 0, 13, 43, 52, 17, 26, 12, 31, 10, 12, 34]
+
+
+@pytest.mark.parametrize('direction', [0, 1])
+def test_fnc1_thirty_digits(direction):
+    # no separator: the release 1.1 string, exactly 30 characters
+    assert code128_read([105, 102] + GTIN_DATE_LOT, direction) == ['010950600013435217261231101234']
+
+
+@pytest.mark.parametrize('direction', [0, 1])
+def test_fnc1_separator_over_limit(direction):
+    # (01)09506000134352 (10)1234 GS (17)261231: 31 characters, read as 30 digits by release 1.1
+    values = [105, 102, 1, 9, 50, 60, 0, 13, 43, 52, 10, 12, 34, 102, 17, 26, 12, 31]
+    assert code128_read(values, direction) == []
+    assert code128_read(values[:13] + values[14:], direction) == ['010950600013435210123417261231']
+
+
+def test_fnc1_separator_at_limit():
+    # 28 digits, GS and A make 30 characters; one more is rejected
+    pairs = [10, 12, 34, 56, 78, 90, 12, 34, 56, 78, 90, 12, 34, 56]
+    digits = ''.join('%02d' % pair for pair in pairs)
+    assert code128_read([105, 102] + pairs + [102, 100, 33]) == [digits + decode.GS + 'A']
+    assert code128_read([105, 102] + pairs + [102, 100, 33, 34]) == []
+
+
+@pytest.mark.parametrize('direction', [0, 1])
+def test_fnc1_check_value_102(direction):
+    # SSCC (00)006141410000001842: the check value is 102 and adds nothing
+    values = [105, 102, 0, 0, 61, 41, 41, 0, 0, 0, 18, 42]
+    assert symbols.code128_check(values) == 102
+    assert code128_read(values, direction) == ['00006141410000001842']
+
+
+@pytest.mark.parametrize('values, text', [
+    ([105, 10, 12, 102, 20, 89], '1012\x1d2089'),
+    ([105, 102, 10, 100, 33, 102, 17, 23], '10A\x1d17'),
+    ([104, 102, 33, 102, 34], 'A\x1dB'),
+    ([103, 102, 33, 102, 34], 'A\x1dB'),
+    ([104, 102, 65, 98, 102, 66], 'a\x1db'),
+    ([103, 33, 98, 102, 66], 'A\x1d\x02'),
+    ([104, 102, 102, 33], '\x1dA'),
+    ([103, 102, 33], 'A'),
+])
+def test_fnc1_separator(values, text):
+    # code sets C, B and A; after SHIFT, which the FNC1 uses up; a second FNC1 right after the first
+    assert code128_read(values) == [text]
+
+
+def test_fnc1_vote_and_packet():
+    # the same digits with and without GS are two strings
+    separated = {'symbology': symbols.CODE128_ID, 'text': '12\x1d34'}
+    plain = {'symbology': symbols.CODE128_ID, 'text': '1234'}
+    results = vote.vote_tile([[separated, plain]] * 3 + [[]] * 12)
+    assert [r['text'] for r in results] == ['12\x1d34', '1234']
+    words = vote.packets(results[:1], 0)[0]
+    assert words[0] >> 19 & 31 == 5
+    assert words[1:] == [0x34331D3231, 0, 0, 0]
 
 
 def test_empty_and_noise():
