@@ -1,19 +1,9 @@
-# Release 1.2 ECO: synthesis of the patched copy with the frozen synthesis script
+# Metal-only ECO on a released layout (the method of release 1.2, outside make signoff). The new
+# function is the RTL of the tree, synthesized as usual; ECO_START names the released database.
 
-ECO_SYNTH_DIR     = $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/bcr_engine.v
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-# Only the RTL patch and the frozen RTL rerun synthesis, not the bench's or the model's patches
-$(ECO_SYNTH_NETLIST): eco/rtl.patch $(RTL_FILES) tools/synth.tcl constraints/bcr_engine_func.sdc | $(ECO_STAMP)
-	rm -rf $(ECO_SYNTH_DIR)
-	mkdir -p $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports
-	printf '%s\n' $(ECO_RTL) > $(ECO_SYNTH_DIR)/files.txt
-	$(GATESYN) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(ECO_SYNTH_DIR)/files.txt \
-	    constraints/bcr_engine_func.sdc $@ $(ECO_SYNTH_DIR)/reports $(ECO_SYNTH_DIR)/stages $(FLOW_THREADS) \
-	    2>&1 | tee $(ECO_SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+ECO_DIR           = build/eco
+ECO_RTL           = $(RTL_FILES)
+ECO_SYNTH_NETLIST = $(SYNTH_NETLIST)
 
 # The ECO layout of a revision, from its release 1.1 database: edit points, the edits written as a
 # netlist and proved equal to the patched synthesis before any routing, then the edits again with
@@ -31,7 +21,8 @@ ECO_ORFS_MAKE   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_C
                   WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
                   REVISION=$(REVISION) FLOW_VARIANT=$(REVISION)_eco \
                   -o $(ECO_RESULTS)/6_1_fill.odb -o $(ECO_RESULTS)/6_1_fill.sdc
-ECO_ENV         = ECO_START=$(ORFS_RESULTS)/6_final.odb ECO_POINTS=$(ECO_POINTS) \
+ECO_START      ?= $(ORFS_RESULTS)/6_final.odb
+ECO_ENV         = ECO_START=$(ECO_START) ECO_POINTS=$(ECO_POINTS) \
                   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
 .PHONY: eco-points eco-edit eco-proof eco-layout

@@ -1,4 +1,4 @@
-# Release 1.2's testbench at the fast grade's clock, built and run as sign-off does
+# The testbench at the fast grade's clock, built and run as sign-off does
 
 FAST_DESIGN         ?= fast/design.json
 FAST_BENCH_DIR      ?= build/fast/bench
@@ -16,7 +16,7 @@ FAST_BENCH_MISS     ?= 0.909
 
 # The sign-off adds +period_ns last, so the runs here do the same. Each period gets its own folder of
 # logs and a summary line per run; the target fails if any run's last line is not BENCH PASS.
-fast-bench: $(ECO_STAMP)
+fast-bench:
 	rm -rf $(FAST_BENCH_DIR)/obj $(FAST_BENCH_DIR)/summary.txt $(addprefix $(FAST_BENCH_DIR)/,$(FAST_BENCH_PERIODS) $(FAST_BENCH_MISS))
 	mkdir -p $(FAST_BENCH_DIR)
 	python3 -c 'import json; d = json.load(open("$(FAST_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' \

@@ -6,7 +6,7 @@ EQCHECK      ?= eqcheck
 FLOW_THREADS ?= 8
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Synthesis. Grade fast synthesizes the patched copy at its own clock, by the rule in fast.mk.
+# Synthesis. Grade fast synthesizes the same RTL at its own clock, by the rule in fast.mk.
 SYNTH_DIR     = $(if $(filter fast,$(REVISION)),build/fast/synth,build/synth)
 SYNTH_NETLIST = $(SYNTH_DIR)/bcr_engine.v
 

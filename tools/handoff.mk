@@ -1,7 +1,7 @@
 # Hand-off views of a revision, from its final layout
 
 REVISION        ?= base
-RELEASE         ?= $(if $(filter fast,$(REVISION)),1.3,1.2)
+RELEASE         ?= 2.0
 ifneq ($(words $(RELEASE)),1)
 $(error RELEASE is one word, such as 1.0, not '$(RELEASE)')
 endif
@@ -10,9 +10,7 @@ HANDOFF_THREADS ?= 2
 
 # A source folder given on the command line is read by its absolute path, which no rule of the flow
 # names, so make takes the layout there as it is and never starts the flow for it
-# Release 1.2 is the ECO layout of the revision, release 1.1 its own layout. Grade fast (release 1.3)
-# is a layout of its own.
-HANDOFF_SOURCE  ?= $(if $(filter fast,$(REVISION))$(filter 1.0 1.1,$(RELEASE)),$(ORFS_RESULTS),$(ECO_RESULTS))
+HANDOFF_SOURCE  ?= $(ORFS_RESULTS)
 ifneq ($(filter command line environment,$(origin HANDOFF_SOURCE)),)
 HANDOFF_FROM     = $(abspath $(HANDOFF_SOURCE))
 else
