@@ -20,7 +20,6 @@ SIGNOFF_CONFIG        = $(SIGNOFF_CONFIG_$(REVISION))
         equivalence early picture clean
 
 include tools/flow.mk
-include eco/eco.mk
 include tools/eco.mk
 include tools/fast_analysis.mk
 include tools/fast.mk
@@ -145,42 +144,16 @@ doc/images/layout_fast.png: build/picture/fast/routed.png
 	mkdir -p $(dir $@)
 	convert $< -resize 800x -colors 64 PNG8:$@
 
-# Sign-off of both revisions in both releases, and of grade fast. Release 1.1: each layout to GDS from
-# the one netlist. Release 1.2: the patched copy, its synthesis and the metal-only ECO on each release
-# 1.1 layout. Release 1.3: grade fast, the patched copy synthesized at 0.909 ns and laid out in the
-# narrow outline. Then the whole sign-off run of all five configurations, and the project's own checks
-# on every layout: scan shift through every chain of each final netlist, no unknown control output
-# after reset (both RTLs), utilization, SLVT share and clocks of each layout, the pin comparisons, the
-# hand-off views with their check, and the east pin order of the narrow revision unchanged by the ECO
-# and by the grade. Every step runs, and the last line counts the failures. SIGNOFF_RELEASE=1 (or make
-# release-signoff) applies the release bars, under which no item may stay open.
+# Sign-off of release 2.0's three products from one tree: base and narrow from one netlist at 1.0 GHz,
+# and grade fast from its own synthesis at 0.909 ns in the narrow outline. Then every own check on each
+# final layout: scan shift through every chain, a four-state run from reset, utilization, SLVT share
+# and clocks, the base against narrow pin comparison, the pins of each product against release 1.2,
+# and the hand-off views with their check. Every step runs, and the last line counts the failures.
+# SIGNOFF_RELEASE=1 (or make release-signoff) applies the release bars, under which no item may stay open.
 SIGNOFF_RELEASE ?= 0
 SIGNOFF_OPTIONS  = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
-SIGNOFF_CONFIG_base_eco   = signoff/bcr_engine_eco.toml
-SIGNOFF_CONFIG_narrow_eco = signoff/bcr_engine_narrow_eco.toml
-SIGNOFF_LAYOUTS = base narrow base_eco narrow_eco fast
+SIGNOFF_LAYOUTS  = base narrow fast
 RESULTS_OF = $(ORFS_WORK)/results/asap7/bcr_engine/$(1)
-
-# The neighbour's pin file: the narrow revision's east pins, in order, the same in both releases
-.PHONY: compare-east-pins
-EAST_PINS_OLD ?= build/handoff/narrow/1.1/bcr_engine_narrow_1.1_east_pins.txt
-EAST_PINS_NEW ?= build/handoff/narrow/1.2/bcr_engine_narrow_1.2_east_pins.txt
-compare-east-pins:
-	test -s $(EAST_PINS_OLD) && test -s $(EAST_PINS_NEW)
-	diff <(tail -n +2 $(EAST_PINS_OLD)) <(tail -n +2 $(EAST_PINS_NEW))
-	@echo "east pins: $(EAST_PINS_NEW) keeps the order and places of $(EAST_PINS_OLD)"
-
-# Its bad input: two pins exchanged in the newer list, which the comparison must refuse
-.PHONY: compare-east-pins-bad
-compare-east-pins-bad:
-	mkdir -p build/pins_bad/east
-	printf '%s\n' '# bcr_engine narrow release 1.1' '# pin layer y' 'res_valid M5 10.000' 'res_ready M5 12.000' \
-	    > build/pins_bad/east/old.txt
-	printf '%s\n' '# bcr_engine narrow release 1.2' '# pin layer y' 'res_ready M5 10.000' 'res_valid M5 12.000' \
-	    > build/pins_bad/east/new.txt
-	! $(MAKE) --no-print-directory compare-east-pins EAST_PINS_OLD=build/pins_bad/east/old.txt \
-	    EAST_PINS_NEW=build/pins_bad/east/new.txt
-	@echo "compare-east-pins-bad: the comparison refused two exchanged pins"
 
 .PHONY: signoff release-signoff
 release-signoff:
@@ -190,33 +163,22 @@ signoff:
 	scripts/run_tests.sh \
 	    base-layout       "$(MAKE) --no-print-directory REVISION=base layout" \
 	    narrow-layout     "$(MAKE) --no-print-directory REVISION=narrow layout" \
-	    base-eco-layout   "$(MAKE) --no-print-directory REVISION=base eco-layout" \
-	    narrow-eco-layout "$(MAKE) --no-print-directory REVISION=narrow eco-layout" \
 	    fast-layout       "$(MAKE) --no-print-directory REVISION=fast layout" \
 	    base-signoff      "signoff run $(SIGNOFF_CONFIG_base) $(SIGNOFF_OPTIONS)" \
-	    base-eco-signoff  "signoff run $(SIGNOFF_CONFIG_base_eco) $(SIGNOFF_OPTIONS)" \
 	    $(foreach layout,$(SIGNOFF_LAYOUTS), \
-	        $(subst _,-,$(layout))-scan-shift "$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan/$(layout) \
-	                                  NETLIST=$(call RESULTS_OF,$(layout))/6_final.v") \
+	        $(layout)-scan-shift "$(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan/$(layout) \
+	                              NETLIST=$(call RESULTS_OF,$(layout))/6_final.v") \
 	    reset-x           "$(MAKE) --no-print-directory xprop-sim" \
-	    fast-reset-x      "$(MAKE) --no-print-directory layout-reset-x SCAN_DIR=build/scan/fast XPROP_DIR=build/xprop/fast" \
-	    eco-reset-x       "$(MAKE) --no-print-directory eco-src xprop-sim XPROP_RTL='$(ECO_RTL)' XPROP_DIR=build/xprop/eco" \
-	    eco-unit          "$(MAKE) --no-print-directory eco-unit" \
-	    base-eco-proof-control   "$(MAKE) --no-print-directory REVISION=base eco-proof-control" \
-	    narrow-eco-proof-control "$(MAKE) --no-print-directory REVISION=narrow eco-proof-control" \
 	    $(foreach layout,$(SIGNOFF_LAYOUTS), \
-	        $(subst _,-,$(layout))-checks "$(MAKE) --no-print-directory REVISION=$(firstword $(subst _, ,$(layout))) \
-	            check-layout LAYOUT_DIR=$(call RESULTS_OF,$(layout)) CHECKS_DIR=build/checks/$(layout)") \
+	        $(layout)-reset-x "$(MAKE) --no-print-directory REVISION=$(layout) layout-reset-x \
+	                           SCAN_DIR=build/scan/$(layout) XPROP_DIR=build/xprop/$(layout)") \
+	    $(foreach layout,$(SIGNOFF_LAYOUTS), \
+	        $(layout)-checks "$(MAKE) --no-print-directory REVISION=$(layout) check-layout \
+	                          LAYOUT_DIR=$(call RESULTS_OF,$(layout)) CHECKS_DIR=build/checks/$(layout)") \
 	    pins              "$(MAKE) --no-print-directory compare-pins" \
-	    eco-pins          "$(MAKE) --no-print-directory compare-pins PINS_VARIANT=_eco" \
-	    base-handoff      "$(MAKE) --no-print-directory REVISION=base RELEASE=1.1 handoff check-views" \
-	    narrow-handoff    "$(MAKE) --no-print-directory REVISION=narrow RELEASE=1.1 handoff check-views" \
-	    base-eco-handoff  "$(MAKE) --no-print-directory REVISION=base RELEASE=1.2 handoff check-views" \
-	    narrow-eco-handoff "$(MAKE) --no-print-directory REVISION=narrow RELEASE=1.2 handoff check-views" \
-	    fast-handoff      "$(MAKE) --no-print-directory REVISION=fast RELEASE=1.3 handoff check-views" \
-	    east-pins         "$(MAKE) --no-print-directory compare-east-pins" \
-	    fast-pins         "$(MAKE) --no-print-directory compare-fast-pins" \
+	    $(foreach layout,$(SIGNOFF_LAYOUTS), \
+	        $(layout)-handoff "$(MAKE) --no-print-directory REVISION=$(layout) RELEASE=2.0 handoff check-views") \
+	    release-pins      "$(MAKE) --no-print-directory compare-release-pins" \
 	    fast-bench        "$(MAKE) --no-print-directory fast-bench" \
 	    narrow-signoff    "signoff run $(SIGNOFF_CONFIG_narrow) $(SIGNOFF_OPTIONS)" \
-	    narrow-eco-signoff "signoff run $(SIGNOFF_CONFIG_narrow_eco) $(SIGNOFF_OPTIONS)" \
 	    fast-signoff      "signoff run $(SIGNOFF_CONFIG_fast) $(SIGNOFF_OPTIONS)"

@@ -20,14 +20,18 @@ LAYOUT_UTILIZATION ?= $(UTILIZATION_$(REVISION))
 UTILIZATION_LIMIT_fast = 60
 LAYOUT_UTILIZATION_LIMIT ?= $(UTILIZATION_LIMIT_$(REVISION))
 
-# Mean clk arrival at the port registers of grade fast, within 20 ps of release 1.2's narrow layout at
-# each corner (design review DR-20)
-CLOCK_REFERENCE_fast_slow = 289.3
-CLOCK_REFERENCE_fast_fast = 168.2
-CLOCK_WINDOW_fast         = 20
+# Mean clk arrival at the port registers, within 20 ps of the figure that the SoC balances each slot
+# to at each corner: the base slot's release 1.1 layout, and the narrow slot's release 1.2 layout for
+# the narrow revision and grade fast alike (design review DR-20, DR-24)
+CLOCK_REFERENCE_base_slow   = 300.2
+CLOCK_REFERENCE_base_fast   = 174.4
+CLOCK_REFERENCE_narrow_slow = 289.3
+CLOCK_REFERENCE_narrow_fast = 168.2
+CLOCK_REFERENCE_fast_slow   = 289.3
+CLOCK_REFERENCE_fast_fast   = 168.2
 LAYOUT_CLOCK_REFERENCE_slow ?= $(CLOCK_REFERENCE_$(REVISION)_slow)
 LAYOUT_CLOCK_REFERENCE_fast ?= $(CLOCK_REFERENCE_$(REVISION)_fast)
-LAYOUT_CLOCK_WINDOW         ?= $(CLOCK_WINDOW_$(REVISION))
+LAYOUT_CLOCK_WINDOW         ?= 20
 
 # Every session runs, even after a miss. Old reports are removed first, so that one left over from an
 # earlier run is never shown for a session that failed to write its own.
@@ -83,54 +87,72 @@ check-layout-bad:
 	$(call expect_miss,clock_reference,check_clocks,$(BAD_CLOCKS) LAYOUT_SDC=$(LAYOUT_BAD)/clocks.sdc LAYOUT_CLOCK_REFERENCE=289.3 LAYOUT_CLOCK_WINDOW=20,MISS clk port register mean,1) \
 	test $$failed -eq 0
 
-# Grade fast against release 1.2's narrow layout: the pins and outline of the final DEFs, the supply
-# pins of the abstracts, and the east pin file of the neighbouring block (design review DR-16, DR-18).
-# Every comparison runs, even after a miss.
-FAST_PINS_OLD_DEF  ?= $(ORFS_WORK)/results/asap7/bcr_engine/narrow_eco/6_final.def
-FAST_PINS_NEW_DEF  ?= $(ORFS_WORK)/results/asap7/bcr_engine/fast/6_final.def
-FAST_PINS_OLD_LEF  ?= build/handoff/narrow/1.2/bcr_engine_narrow_1.2.lef
-FAST_PINS_NEW_LEF  ?= build/handoff/fast/1.3/bcr_engine_fast_1.3.lef
-FAST_PINS_OLD_EAST ?= build/handoff/narrow/1.2/bcr_engine_narrow_1.2_east_pins.txt
-FAST_PINS_NEW_EAST ?= build/handoff/fast/1.3/bcr_engine_fast_1.3_east_pins.txt
+# Each product against release 1.2's layout of its slot: the pins and outline of the final DEF, the
+# supply pins of the abstract, and for the narrow slot the east pin file of the neighbouring block
+# (design review DR-21). The references in signoff/reference/ are written by scripts/release_reference.py
+# from release 1.2's final DEFs and abstracts. Every comparison runs, even after a miss.
+RELEASE_REFERENCE     = signoff/reference
+REFERENCE_SLOT_base   = base
+REFERENCE_SLOT_narrow = narrow
+REFERENCE_SLOT_fast   = narrow
 
-.PHONY: compare-fast-pins compare-fast-pins-bad
-compare-fast-pins:
+.PHONY: compare-release-pins compare-release-pins-bad compare-east-pins
+compare-release-pins:
 	@status=0; \
-	python3 scripts/compare_fast_pins.py $(FAST_PINS_OLD_DEF) $(FAST_PINS_NEW_DEF) || status=1; \
-	python3 scripts/compare_fast_pins.py $(FAST_PINS_OLD_LEF) $(FAST_PINS_NEW_LEF) || status=1; \
-	$(MAKE) --no-print-directory compare-east-pins EAST_PINS_OLD=$(FAST_PINS_OLD_EAST) EAST_PINS_NEW=$(FAST_PINS_NEW_EAST) \
-	    || status=1; \
+	for product in base narrow fast; do \
+	    slot=$$(case $$product in base) echo base;; *) echo narrow;; esac); \
+	    reference=$(RELEASE_REFERENCE)/bcr_engine_$${slot}_1.2; \
+	    views=build/handoff/$$product/2.0/bcr_engine_$${product}_2.0; \
+	    python3 scripts/compare_release_pins.py $$reference.def $(ORFS_WORK)/results/asap7/bcr_engine/$$product/6_final.def \
+	        || status=1; \
+	    python3 scripts/compare_release_pins.py $$reference.lef $$views.lef || status=1; \
+	    if [ $$slot = narrow ]; then \
+	        $(MAKE) --no-print-directory compare-east-pins EAST_PINS_OLD=$${reference}_east_pins.txt \
+	            EAST_PINS_NEW=$${views}_east_pins.txt || status=1; \
+	    fi; \
+	done; \
 	exit $$status
 
-# Its bad input: copies of a small narrow DEF and abstract with a signal pin, a ground pin and a power
-# strap moved, which the comparison must refuse, naming each
-FAST_PINS_CASE = tests/cases/fast_pins_bad
-FAST_PINS_BAD  = build/pins_bad/fast
+# The neighbour's pin file: the east pins in order, their layers and places, below the title line
+EAST_PINS_OLD ?= $(RELEASE_REFERENCE)/bcr_engine_narrow_1.2_east_pins.txt
+EAST_PINS_NEW ?= build/handoff/narrow/2.0/bcr_engine_narrow_2.0_east_pins.txt
+compare-east-pins:
+	test -s $(EAST_PINS_OLD) && test -s $(EAST_PINS_NEW)
+	diff <(tail -n +2 $(EAST_PINS_OLD)) <(tail -n +2 $(EAST_PINS_NEW))
+	@echo "east pins: $(EAST_PINS_NEW) keeps the order and places of $(EAST_PINS_OLD)"
 
-compare-fast-pins-bad:
-	rm -rf $(FAST_PINS_BAD)
-	mkdir -p $(FAST_PINS_BAD)
+# Bad inputs: copies of a small narrow DEF and abstract with a signal pin, a ground pin and a power
+# strap moved, an east pin file with two pins exchanged, and a missing DEF. The comparison must refuse
+# each, naming it.
+RELEASE_PINS_CASE = tests/cases/release_pins_bad
+RELEASE_PINS_BAD  = build/pins_bad/release
+
+compare-release-pins-bad:
+	rm -rf $(RELEASE_PINS_BAD)
+	mkdir -p $(RELEASE_PINS_BAD)
 	sed -e 's/FIXED ( 9084 161418 )/FIXED ( 9132 161418 )/' -e 's/FIXED ( 221080 80730 )/FIXED ( 222080 80730 )/' \
-	    $(FAST_PINS_CASE)/narrow.def > $(FAST_PINS_BAD)/fast.def
-	test "$$(diff $(FAST_PINS_CASE)/narrow.def $(FAST_PINS_BAD)/fast.def | grep -c '^>')" -eq 2
+	    $(RELEASE_PINS_CASE)/narrow.def > $(RELEASE_PINS_BAD)/new.def
+	test "$$(diff $(RELEASE_PINS_CASE)/narrow.def $(RELEASE_PINS_BAD)/new.def | grep -c '^>')" -eq 2
 	sed 's/RECT  201.88 1.071 203.48 160.389/RECT  201.98 1.071 203.58 160.389/' \
-	    $(FAST_PINS_CASE)/narrow.lef > $(FAST_PINS_BAD)/fast.lef
-	test "$$(diff $(FAST_PINS_CASE)/narrow.lef $(FAST_PINS_BAD)/fast.lef | grep -c '^>')" -eq 1
-	printf '%s\n' '# bcr_engine narrow release 1.2' '# pin layer y' 'res_valid M4 12.012' 'res_ready M6 13.200' \
-	    > $(FAST_PINS_BAD)/east.txt
-	python3 scripts/compare_fast_pins.py $(FAST_PINS_CASE)/narrow.def $(FAST_PINS_CASE)/narrow.def
-	python3 scripts/compare_fast_pins.py $(FAST_PINS_CASE)/narrow.lef $(FAST_PINS_CASE)/narrow.lef
-	status=0; $(MAKE) --no-print-directory compare-fast-pins \
-	    FAST_PINS_OLD_DEF=$(FAST_PINS_CASE)/narrow.def FAST_PINS_NEW_DEF=$(FAST_PINS_BAD)/fast.def \
-	    FAST_PINS_OLD_LEF=$(FAST_PINS_CASE)/narrow.lef FAST_PINS_NEW_LEF=$(FAST_PINS_BAD)/fast.lef \
-	    FAST_PINS_OLD_EAST=$(FAST_PINS_BAD)/east.txt FAST_PINS_NEW_EAST=$(FAST_PINS_BAD)/east.txt \
-	    > $(FAST_PINS_BAD)/compare.log 2>&1 || status=$$?; cat $(FAST_PINS_BAD)/compare.log; test $$status -ne 0
-	grep -q '^MISS tile_valid differs' $(FAST_PINS_BAD)/compare.log
-	grep -q '^MISS VSS differs' $(FAST_PINS_BAD)/compare.log
-	grep -q '^MISS supply pin VDD lacks' $(FAST_PINS_BAD)/compare.log
-	grep -q '^MISS supply pin VDD has' $(FAST_PINS_BAD)/compare.log
-	test "$$(grep -c '^MISS' $(FAST_PINS_BAD)/compare.log)" -eq 4
-	status=0; python3 scripts/compare_fast_pins.py $(FAST_PINS_BAD)/missing.def $(FAST_PINS_CASE)/narrow.def \
-	    > $(FAST_PINS_BAD)/missing.log 2>&1 || status=$$?; cat $(FAST_PINS_BAD)/missing.log; test $$status -eq 2
-	grep -q '^MISS the comparison could not run' $(FAST_PINS_BAD)/missing.log
-	@echo "compare-fast-pins-bad: the comparison refused each moved pin and the missing DEF"
+	    $(RELEASE_PINS_CASE)/narrow.lef > $(RELEASE_PINS_BAD)/new.lef
+	test "$$(diff $(RELEASE_PINS_CASE)/narrow.lef $(RELEASE_PINS_BAD)/new.lef | grep -c '^>')" -eq 1
+	printf '%s\n' '# bcr_engine narrow release 1.2' '# pin layer y' 'res_valid M5 10.000' 'res_ready M5 12.000' \
+	    > $(RELEASE_PINS_BAD)/east_old.txt
+	printf '%s\n' '# bcr_engine narrow release 2.0' '# pin layer y' 'res_ready M5 10.000' 'res_valid M5 12.000' \
+	    > $(RELEASE_PINS_BAD)/east_new.txt
+	python3 scripts/compare_release_pins.py $(RELEASE_PINS_CASE)/narrow.def $(RELEASE_PINS_CASE)/narrow.def
+	python3 scripts/compare_release_pins.py $(RELEASE_PINS_CASE)/narrow.lef $(RELEASE_PINS_CASE)/narrow.lef
+	status=0; { python3 scripts/compare_release_pins.py $(RELEASE_PINS_CASE)/narrow.def $(RELEASE_PINS_BAD)/new.def; \
+	    python3 scripts/compare_release_pins.py $(RELEASE_PINS_CASE)/narrow.lef $(RELEASE_PINS_BAD)/new.lef; } \
+	    > $(RELEASE_PINS_BAD)/compare.log 2>&1 || status=$$?; cat $(RELEASE_PINS_BAD)/compare.log; test $$status -ne 0
+	grep -q '^MISS tile_valid differs' $(RELEASE_PINS_BAD)/compare.log
+	grep -q '^MISS VSS differs' $(RELEASE_PINS_BAD)/compare.log
+	grep -q '^MISS supply pin VDD lacks' $(RELEASE_PINS_BAD)/compare.log
+	grep -q '^MISS supply pin VDD has' $(RELEASE_PINS_BAD)/compare.log
+	test "$$(grep -c '^MISS' $(RELEASE_PINS_BAD)/compare.log)" -eq 4
+	! $(MAKE) --no-print-directory compare-east-pins EAST_PINS_OLD=$(RELEASE_PINS_BAD)/east_old.txt \
+	    EAST_PINS_NEW=$(RELEASE_PINS_BAD)/east_new.txt
+	status=0; python3 scripts/compare_release_pins.py $(RELEASE_PINS_BAD)/missing.def $(RELEASE_PINS_CASE)/narrow.def \
+	    > $(RELEASE_PINS_BAD)/missing.log 2>&1 || status=$$?; cat $(RELEASE_PINS_BAD)/missing.log; test $$status -eq 2
+	grep -q '^MISS the comparison could not run' $(RELEASE_PINS_BAD)/missing.log
+	@echo "compare-release-pins-bad: the comparison refused each moved pin, the exchanged east pins and the missing DEF"

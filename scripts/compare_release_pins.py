@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Pins of a layout that must equal those of an earlier one.
 
-Usage: scripts/compare_fast_pins.py OLD.def NEW.def
-       scripts/compare_fast_pins.py OLD.lef NEW.lef
+Usage: scripts/compare_release_pins.py OLD.def NEW.def
+       scripts/compare_release_pins.py OLD.lef NEW.lef
 
 Two DEFs must have the same units, die area and pins, signal and supply alike, each with the same use,
 layers and shapes. Two LEFs must have the same size and the same supply pins.
