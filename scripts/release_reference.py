@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Reference of a released layout: outline, rows and pins of its DEF, size and supply pins of its LEF,
-and the east pin file where there is one.
+"""Reference of a released layout: outline, rows, SRAM macros and pins of its DEF, size and supply pins
+of its LEF, and the east pin file where there is one.
 
 Usage: scripts/release_reference.py NAME FINAL.def ABSTRACT.lef [EAST_PINS.txt] OUTDIR
 """
@@ -29,7 +29,12 @@ def def_reference(path):
     pins = re.search(r'^PINS\s+\d+\s*;.*?^END PINS\s*$', text, re.M | re.S)
     if not rows or not pins:
         sys.exit('%s has no rows or no pins' % path)
+    # The SRAMs place the floorplan, and sign-off reads a start without any cell as unreadable
+    macros = re.findall(r'^\s*- \S+ fakeram\S* .*;\s*$', text, re.M)
+    if not macros:
+        sys.exit('%s has no SRAM macro' % path)
     lines = ['# ' + NOTE % os.path.basename(path)] + header + [row.rstrip() for row in rows]
+    lines += ['COMPONENTS %d ;' % len(macros)] + [macro.rstrip() for macro in macros] + ['END COMPONENTS']
     return '\n'.join(lines) + '\n' + pins.group(0).rstrip() + '\nEND DESIGN\n'
 
 
