@@ -157,13 +157,30 @@ Those gates are wired and no longer free; every other spare cell stays as releas
 Code 128 strings
 ----------------
 
-Release 1.2 reports every Code 128 FNC1 after the first value of a symbol as the character GS (0x1D), so
-that software can split a GS1-128 label into its element strings at each GS. The leading FNC1 still
-gives no character, so a label without separators gives the same string as in release 1.1. A GS counts
-toward the 30 characters, and a label whose string with separators is longer is not read. A string is
-not marked as GS1-128: software that needs to know must tell it from the content, for example from the
-application identifiers. Release 1.1 dropped every FNC1. :doc:`interface` and :doc:`spec/decode` give
-the rule with examples. Nothing else at the ports or registers changes.
+Since release 1.2 every Code 128 FNC1 after the first value of a symbol arrives as the character GS
+(0x1D), so that software can split a GS1-128 label into its element strings at each GS. The leading FNC1
+gives no character. A GS counts toward the 30 characters, and a label whose string with separators is
+longer is not read. Release 1.1 dropped every FNC1.
+
+Release 2.0 also tells software whether a string is GS1-128. Header bit 39 of a result packet, the
+GS1-128 mark, is 1 when the symbol's first value after the start character was FNC1, and 0 for every
+other Code 128 symbol and every other symbology. Software that reports symbology identifiers gives a
+marked Code 128 string as ``]C1`` and an unmarked one as ``]C0``. It must take the mark from the header
+and never from a leading GS, because a code set A symbol can start with a literal GS (value 93) and is
+not GS1-128. For example:
+
+===================================  ====================  ====  ==========
+Symbol                               String                Mark  Identifier
+===================================  ====================  ====  ==========
+START C FNC1 (01)09506000134352      ``0109506000134352``  1     ``]C1``
+START C 10 12 FNC1 20 89             ``1012`` GS ``2089``  0     ``]C0``
+START A 93 ``A`` ``B`` (literal GS)  GS ``AB``             0     ``]C0``
+===================================  ====================  ====  ==========
+
+Releases 1.x send bit 39 as 0, so software written for them sees the packets it knew. A tile whose
+scanlines read the same characters once with and once without a leading FNC1 gives a packet only for a
+mark that three scanlines agree on. :doc:`interface` and :doc:`spec/decode` give the rules. Nothing else
+at the ports or registers changes.
 
 Grade fast
 ----------
