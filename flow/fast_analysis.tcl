@@ -6,26 +6,37 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set mode $::env(ANALYSIS_MODE)
 set sdc_file $::env(ANALYSIS_SDC)
 set out_dir $::env(ANALYSIS_DIR)
-foreach file [list $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.spef $sdc_file] {
+set stage [expr {[info exists ::env(ANALYSIS_STAGE)] ? $::env(ANALYSIS_STAGE) : "final"}]
+if {$stage ni {placed final}} { error "ANALYSIS_STAGE is placed or final, not $stage" }
+set database [dict get {placed 3_place.odb final 6_final.odb} $stage]
+set files [list $::env(RESULTS_DIR)/$database $sdc_file]
+if {$stage eq "final"} { lappend files $::env(RESULTS_DIR)/6_final.spef }
+foreach file $files {
     if {![file readable $file]} { error "cannot read $file" }
 }
 
 # Design and parasitics
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/$database
 source $::env(PLATFORM_DIR)/setRC.tcl
 set corners [lmap scene [sta::corners] { $scene name }]
 if {$corners ne {slow fast}} { error "expected the corners slow and fast, found '$corners'" }
-foreach corner $corners {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
 
 # The port budgets count from the mean clock arrival, which needs the tree's latencies, so the
-# parasitics are read before the constraints.
-set ::clock_tree_built 1
-read_sdc $sdc_file
+# parasitics are read before the constraints. Before the tree the clocks are ideal and the wires are
+# estimated from the placement.
+if {$stage eq "final"} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+} else {
+    read_sdc $sdc_file
+    estimate_parasitics -placement
+}
 if {[llength [get_clocks {clk hclk}]] != 2} { error "$sdc_file does not define clk and hclk" }
-puts "fast analysis: mode $mode, clk period [get_property [get_clocks clk] period] ps"
+puts "class analysis: $stage, mode $mode, clk period [get_property [get_clocks clk] period] ps"
 
 # Classes, in order of precedence
 set classes {crossing reset tile_link grant_loop decoder_arithmetic clock_gate sram_read rest}
