@@ -161,12 +161,12 @@ def decode_ean(elements, enable):
                 text = ''.join(str(d) for d in digits)
                 if mode8:
                     if acc == 0 and enable >> symbols.EAN8 & 1:
-                        return {'symbology': symbols.EAN8, 'text': text}
+                        return {'symbology': symbols.EAN8, 'text': text, 'gs1': 0}
                 elif (acc + first) % 10 == 0:
                     if first == 0 and enable >> symbols.UPCA & 1:
-                        return {'symbology': symbols.UPCA, 'text': text}
+                        return {'symbology': symbols.UPCA, 'text': text, 'gs1': 0}
                     if enable >> symbols.EAN13 & 1:
-                        return {'symbology': symbols.EAN13, 'text': str(first) + text}
+                        return {'symbology': symbols.EAN13, 'text': str(first) + text, 'gs1': 0}
     return None
 
 
@@ -214,6 +214,7 @@ def decode_code128(elements, enable):
         if (value in (103, 104, 105) and win.has(7) and not win.dark(6)
                 and 11 * win.w(6) >= 5 * sum(win.w(j) for j in range(6))):
             active, position, count, last, code_set, shift, check, text = True, 0, 0, None, value - 103, False, value - 103, ''
+            gs1 = 0
             continue
         if not active:
             continue
@@ -226,13 +227,15 @@ def decode_code128(elements, enable):
         elif value == 106:
             active = False
             if last is not None and check == last and text and enable >> symbols.CODE128_ID & 1:
-                return {'symbology': symbols.CODE128_ID, 'text': text}
+                return {'symbology': symbols.CODE128_ID, 'text': text, 'gs1': gs1}
         elif count == 31:
             active = False
         else:
             if last is not None:
                 check = (check + count * last) % 103
                 chars, code_set, shift = code128_interpret(last, code_set, shift, first=count == 1)
+                if count == 1:
+                    gs1 = int(last == 102)
                 if len(text) + len(chars) > MAX_CHARS:
                     active = False
                     continue
@@ -273,7 +276,7 @@ def decode_code39(elements, enable):
         elif value == 43:
             active = False
             if last is not None and check == last and text and enable >> symbols.CODE39_ID & 1:
-                return {'symbology': symbols.CODE39_ID, 'text': text}
+                return {'symbology': symbols.CODE39_ID, 'text': text, 'gs1': 0}
         else:
             if last is not None:
                 if len(text) == MAX_CHARS:
@@ -331,7 +334,7 @@ def decode_i2of5(elements, enable):
         if position == 4 and pairs >= 3 and i2of5_stop(win):
             active = False
             if acc == 0 and enable >> symbols.I2OF5_ID & 1:
-                return {'symbology': symbols.I2OF5_ID, 'text': text}
+                return {'symbology': symbols.I2OF5_ID, 'text': text, 'gs1': 0}
             continue
         if position < 10:
             continue
@@ -358,7 +361,8 @@ def elements_of(records, direction):
 
 
 def decode_line(records, direction, symbology_enable=0x3F):
-    """Candidates of the four decoders of one direction on one line (at most one each)."""
+    """Candidates of the four decoders of one direction on one line (at most one each). A candidate holds
+    symbology, text and gs1, the GS1-128 mark, which only Code 128 sets."""
     elements = elements_of(records, direction)
     found = []
     for decoder in DECODERS:

@@ -410,7 +410,7 @@ def rate_tile(job):
     pixels, _ = render.render(widths, angle, PITCH, rng, module=module, reverse=bool(seed % 2),
                               blur=rng.uniform(0.4, 0.6), noise=rng.uniform(2.0, 3.0))
     lines = bcr_model.tile_lines(pixels, angle, PITCH)
-    expected = {'symbology': symbology, 'text': text}
+    expected = {'symbology': symbology, 'text': text, 'gs1': 0}
     good = sum(1 for line in lines if expected in line['candidates'])
     other = sum(1 for line in lines for c in line['candidates'] if c != expected)
     results = vote.vote_tile([line['candidates'] for line in lines])

@@ -42,7 +42,7 @@ def test_round_trip(symbology, data, text, direction):
     if direction:
         line = line[::-1]
     found = decode.decode_line(line, direction)
-    assert found == [{'symbology': symbology, 'text': text}]
+    assert found == [{'symbology': symbology, 'text': text, 'gs1': 0}]
     assert decode.decode_line(line, 1 - direction) == []
 
 
@@ -58,7 +58,7 @@ def test_symbology_disabled(symbology, data, text):
     enable = 0x3F & ~(1 << symbology)
     found = decode.decode_line(records(widths), 0, enable)
     if symbology == symbols.UPCA:
-        assert found == [{'symbology': symbols.EAN13, 'text': '0' + text}]
+        assert found == [{'symbology': symbols.EAN13, 'text': '0' + text, 'gs1': 0}]
     else:
         assert found == []
 
@@ -74,7 +74,7 @@ def test_code128_code_sets():
     # start A, control character, CODE B, lower case, CODE C, digit pairs, FNC1 as GS
     values = [103, 33, 65, 100, 72, 99, 12, 34, 102]
     widths, _ = symbols.encode_code128('', values=values)
-    assert decode.decode_line(records(widths), 0) == [{'symbology': symbols.CODE128_ID, 'text': 'A\x01h1234\x1d'}]
+    assert decode.decode_line(records(widths), 0) == [{'symbology': symbols.CODE128_ID, 'text': 'A\x01h1234\x1d', 'gs1': 0}]
 
 
 def code128_read(values, direction=0):
@@ -136,8 +136,8 @@ def test_fnc1_separator(values, text):
 
 def test_fnc1_vote_and_packet():
     # the same digits with and without GS are two strings
-    separated = {'symbology': symbols.CODE128_ID, 'text': '12\x1d34'}
-    plain = {'symbology': symbols.CODE128_ID, 'text': '1234'}
+    separated = {'symbology': symbols.CODE128_ID, 'text': '12\x1d34', 'gs1': 0}
+    plain = {'symbology': symbols.CODE128_ID, 'text': '1234', 'gs1': 0}
     results = vote.vote_tile([[separated, plain]] * 3 + [[]] * 12)
     assert [r['text'] for r in results] == ['12\x1d34', '1234']
     words = vote.packets(results[:1], 0)[0]
@@ -172,7 +172,7 @@ def compressed(widths, narrow, wide):
 def test_compressed_widths(symbology, data, text):
     widths, _ = symbols.encode(symbology, data)
     found = decode.decode_line(records(compressed(widths, 0.15, 0.3)), 0)
-    assert found == [{'symbology': symbology, 'text': text}]
+    assert found == [{'symbology': symbology, 'text': text, 'gs1': 0}]
 
 
 @pytest.mark.parametrize('symbology, data, quiet', [
@@ -192,7 +192,7 @@ def test_ean_class_g_ambiguity():
     for data in ('127827812345', '128212345678'):
         widths, text = symbols.encode_ean13(data)
         thin = [w + (-0.3 if i % 2 == 0 else 0.3) for i, w in enumerate(widths)]
-        assert decode.decode_line(records(thin), 0) == [{'symbology': symbols.EAN13, 'text': text}]
+        assert decode.decode_line(records(thin), 0) == [{'symbology': symbols.EAN13, 'text': text, 'gs1': 0}]
 
 
 @pytest.mark.parametrize('angle, seed', [(128, 1), (640, 2)])
@@ -204,7 +204,7 @@ def test_rendered_ean13(angle, seed):
     module = gen_cases.place(angle, gen_cases.PITCH, sum(widths), 1.6)
     pixels, _ = render.render(widths, angle, gen_cases.PITCH, rng, module=module, blur=0.5, noise=2.5)
     lines = bcr_model.tile_lines(pixels, angle, gen_cases.PITCH)
-    expected = {'symbology': symbols.EAN13, 'text': text}
+    expected = {'symbology': symbols.EAN13, 'text': text, 'gs1': 0}
     read = [k for k, line in enumerate(lines) if expected in line['candidates']]
     assert len(read) >= 6
     assert all(len(line['candidates']) <= 1 for line in lines)
