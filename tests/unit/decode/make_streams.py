@@ -100,7 +100,7 @@ def rendered_tiles(count):
     tiles = []
     for name in ('orientations', 'symbologies'):
         with open(os.path.join(ROOT, 'tests', 'cases', name, 'tiles.hex')) as f:
-            words = [int(line, 16) for line in f if line.strip()]
+            words = [int(line, 16) for line in f if line.strip() and not line.startswith('//')]
         for tile in range(words[0]):
             if len(tiles) == count:
                 return tiles
