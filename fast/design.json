@@ -41,7 +41,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.91,
+      "period_ns": 0.909,
       "target_ns": 0.909
     },
     {
