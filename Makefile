@@ -119,7 +119,7 @@ $(ECO_PICTURE): $(ECO_FINAL_DEF) scripts/eco_picture.tcl
 clean:
 	rm -rf build/synth build/orfs build/equivalence build/picture build/scan build/xprop build/pins_bad build/checks \
 	    build/handoff build/tests build/mutant_equiv build/scan_leak \
-	    build/eco build/eco_unit
+	    build/eco build/fnc1_unit
 
 # Test suite, model checks, and the simulator recipes of the scan and four-state benches
 include tests/tests.mk

@@ -8,7 +8,6 @@ import random
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
-PATCHED = os.path.join(ROOT, 'build', 'eco', 'src')
 
 GS = '\x1d'
 LINES = 15
@@ -33,8 +32,7 @@ def release(tree):
     return loaded
 
 
-decode, symbols, params = release(PATCHED)
-decode_11, _, _ = release(ROOT)
+decode, symbols, params = release(ROOT)
 
 LAST_BATCH = (LINES - 1) // params.LANES
 
@@ -47,7 +45,8 @@ SSCC = [0, 0, 61, 41, 41, 0, 0, 0, 18, 42]
 PAIRS = [10, 12, 34, 56, 78, 90, 12, 34, 56, 78, 90, 12, 34, 56]
 DIGITS = ''.join('%02d' % pair for pair in PAIRS)
 
-# name, values from the start on (check and stop are added), mirrored, release 1.2 and release 1.1 text
+# name, values from the start on (check and stop are added), mirrored, text of the tree (release 1.2 on) and of
+# release 1.1
 CASES = [
     ('gs1_30_digits', [105, 102] + GTIN_DATE_LOT, False,
      '010950600013435217261231101234', '010950600013435217261231101234'),
@@ -99,8 +98,10 @@ def shown(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', required=True)
+    parser.add_argument('--release-1-1', required=True, help='a copy of the tree with the release 1.1 model')
     parser.add_argument('--seed', type=int, default=1)
     args = parser.parse_args()
+    decode_11, _, _ = release(os.path.abspath(args.release_1_1))
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
 
@@ -112,7 +113,7 @@ def main():
             records = records_of(widths, rng, scale, mirrored)
             direction = int(mirrored)
             elements = decode.elements_of(records, direction)
-            for model, want, label in ((decode, text, 'release 1.2'), (decode_11, text_11, 'release 1.1')):
+            for model, want, label in ((decode, text, 'tree'), (decode_11, text_11, 'release 1.1')):
                 got = text_of(model.decode_code128, elements)
                 if got != want:
                     sys.exit('make_streams.py: %s at %d/16 px a module: the %s model reads %s, not %s'
@@ -161,8 +162,8 @@ def main():
         f.writelines('%s\n' % case[0] for case in CASES if case[3] != case[4])
 
     for name, values, mirrored, text, text_11 in CASES:
-        print('%-24s %-9s release 1.2 %s, release 1.1 %s' % (name, 'reversed' if mirrored else 'forward',
-                                                              shown(text), shown(text_11)))
+        print('%-24s %-9s tree %s, release 1.1 %s' % (name, 'reversed' if mirrored else 'forward', shown(text),
+                                                       shown(text_11)))
     print('%d cases, %d lines, %d elements in %d tiles' % (len(CASES), len(beats), len(words), len(tags)))
 
 
