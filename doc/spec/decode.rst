@@ -483,6 +483,26 @@ Not covered by the unit testbench: resets in mid-traffic (``rst_early`` ahead of
 table's clearing against the real edge store. Both are left to the engine's testbench. The count
 boundaries are met exactly only where the random widths happen to fall on them.
 
+The GS1-128 mark is covered by the model's unit test ``tests/model/test_mark.py`` and by the engine's
+testbench. The model's test reads the table of the mark's section in both directions, a set A symbol
+that starts with value 93, a leading GS from two FNC1, a second start on one line after a symbol that
+failed on its check character or was cut after its data, and the mark 0 of every other symbology, and
+it checks that the vote needs three lines with the same mark and that the mark lands in header bit 39.
+The unit testbench's streams hold no Code 128 symbol with a leading FNC1, so all its packets carry
+mark 0.
+
+The engine's testbench compares header bit 39 of every packet with its case set in every run, and it
+requires bits 63 to 40 to be 0 and no mark outside Code 128. A packet that differs from its expectation
+in bit 39 alone is reported as a wrong mark. The case set ``fnc1`` holds the marked labels in both
+directions, the same characters without the leading FNC1, set A symbols that start with value 93 beside
+a leading GS from two FNC1, and four tiles whose lines disagree on the mark, with the mark of every
+result in its ``README.rst``. The ``symbologies``, ``orientations`` and ``workload`` runs check the mark
+0 of every other symbology. The ``core_reset`` run sends the marked label eleven times and pulses
+``rst_n`` across one edge at each, nine times while the lanes finish the tile's first lines and twice
+before its result. After each pulse comes a tile with the same label on lines that are 12 pixels apart,
+or with the same characters without FNC1, which must give its packet with its own mark, and the counters
+and STATUS are compared.
+
 Three more unit testbenches were written for the mutants that the engine's testbench does not catch.
 They run in ``make test-units``, each on the real RTL and on copies with the patches of
 ``tests/mutants/``:
@@ -501,6 +521,13 @@ Testbench                              What it checks                           
                                        ``bcr_dec_i2of5`` with long waits on its line-end beat
                                        and random inputs while it waits
 =====================================  =========================================================  ============================
+
+Draw 17 also survives the engine's ``core_reset`` run, although one of its pulses comes when lane 1
+holds the last sample of line 1 in its resampler, which is where the mutant acts. The stray sample then
+ends lane 1's next line early (by 12 cycles in the traces of run 18) if that line misses the tile, and
+changes nothing otherwise. Lane 2's line of the same batch starts later and takes at least as long,
+because it either crosses the tile or misses it too, so the batch ends as before and nothing changes
+at the engine's ports.
 
 The three that pass behave like the real RTL at the ports of their unit. In draw 98 ``have_last`` is 0
 only while ``length`` is 0, which the stop check already rejects. In draw 103 ``active`` is only written
