@@ -171,3 +171,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - 0
      - 0
      - 12,429 (base), 12,346 (narrow), 12,481 (grade fast)
+   * - :doc:`18 release 2.0 bench <2026-12-22-18-bench-2.0>`
+     - ``ffbacd3``
+     - bench only, on release 1.3's RTL: 10 of 12 runs pass at 1.0 ns and at exactly 0.909 ns, ``fnc1`` and ``core_reset`` fail on the GS1-128 mark as expected; mutant 16 not caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
