@@ -4,6 +4,7 @@
 // shift, characters) only when the next one arrives, so the check character is never taken as data, and
 // its weighted mod-103 sum runs in a small pipeline beside the state machine. An FNC1 after the first
 // value is reported as GS (0x1d), so that GS1-128 element strings can be split.
+// A leading FNC1 marks the candidate as GS1-128 (cand_gs1).
 module bcr_dec_code128 (
   input  logic         clk,
   input  logic         rst,
@@ -25,6 +26,7 @@ module bcr_dec_code128 (
   output logic [2:0]   cand_symbology,
   output logic [4:0]   cand_length,
   output logic [239:0] cand_chars,
+  output logic         cand_gs1,
   output logic [3:0]   cand_line,
   output logic [15:0]  cand_tile,
   output logic         decoder_active
@@ -333,6 +335,7 @@ module bcr_dec_code128 (
   logic             shift;
   logic [4:0]       length;
   logic [29:0][7:0] text;
+  logic             gs1;
   logic [6:0]       check;
 
   logic             active_next;
@@ -343,6 +346,7 @@ module bcr_dec_code128 (
   logic [1:0]       code_set_next;
   logic             shift_next;
   logic [4:0]       length_next;
+  logic             gs1_next;
   logic             start_now;
   logic             commit;
   logic             write_first;
@@ -473,6 +477,7 @@ module bcr_dec_code128 (
     code_set_next = code_set;
     shift_next = shift;
     length_next = length;
+    gs1_next = gs1;
     start_now = 1'b0;
     commit = 1'b0;
     write_first = 1'b0;
@@ -492,6 +497,7 @@ module bcr_dec_code128 (
         code_set_next = 2'(value_6 - 7'd103);
         shift_next = 1'b0;
         length_next = 5'd0;
+        gs1_next = 1'b0;
       end else if (active_next) begin
         position_next = boundary ? 3'd0 : position + 3'd1;
         if (boundary) begin
@@ -542,6 +548,11 @@ module bcr_dec_code128 (
                 code_set_next = 2'd0;
               end
 
+              // FNC1 as the first value gives no character and marks a GS1-128 symbol
+              if ((last_value == 7'd102) & (char_count == 5'd1)) begin
+                gs1_next = 1'b1;
+              end
+
               // FNC1 after the first value stands for the group separator GS
               if ((last_value == 7'd102) & (char_count != 5'd1)) begin
                 added = 2'd1;
@@ -580,6 +591,7 @@ module bcr_dec_code128 (
       code_set <= code_set_next;
       shift <= shift_next;
       length <= length_next;
+      gs1 <= gs1_next;
       if (boundary & active_next & ~start_now) begin
         last_value <= value_6;
       end
@@ -671,7 +683,7 @@ module bcr_dec_code128 (
     end
   end
 
-  // The text and its length hold while the beat waits, because the pipeline is stopped.
+  // The text, its length and the mark hold while the beat waits, because the pipeline is stopped.
   always_comb begin
     cand_chars = '0;
     for (int i = 0; i < 30; i++) begin
@@ -683,6 +695,7 @@ module bcr_dec_code128 (
 
   assign cand_symbology = 3'd3;
   assign cand_length = length;
+  assign cand_gs1 = gs1;
   assign decoder_active = rst | elem_valid | pipeline_busy | item_valid | line_end | product_valid
                         | folded_valid | residue_valid;
 

@@ -23,6 +23,7 @@ module bcr_dec_ean (
   output logic [2:0]   cand_symbology,
   output logic [4:0]   cand_length,
   output logic [239:0] cand_chars,
+  output logic         cand_gs1,
   output logic [3:0]   cand_line,
   output logic [15:0]  cand_tile,
   output logic         decoder_active
@@ -556,6 +557,7 @@ module bcr_dec_ean (
 
   assign cand_symbology = beat_symbology;
   assign cand_length = beat_length;
+  assign cand_gs1 = 1'b0;
   assign decoder_active = rst | elem_valid | pipeline_busy | item_valid | line_end;
 
 endmodule

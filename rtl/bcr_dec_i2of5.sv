@@ -23,6 +23,7 @@ module bcr_dec_i2of5 (
   output logic [2:0]   cand_symbology,
   output logic [4:0]   cand_length,
   output logic [239:0] cand_chars,
+  output logic         cand_gs1,
   output logic [3:0]   cand_line,
   output logic [15:0]  cand_tile,
   output logic         decoder_active
@@ -344,6 +345,7 @@ module bcr_dec_i2of5 (
 
   assign cand_symbology = 3'd5;
   assign cand_length = {pairs, 1'b0};
+  assign cand_gs1 = 1'b0;
   assign decoder_active = rst | elem_valid | pipeline_busy | item_valid | line_end;
 
 endmodule

@@ -242,6 +242,7 @@ module bcr_engine
   logic [7:0][2:0]        decoder_symbology;
   logic [7:0][4:0]        decoder_length;
   logic [7:0][239:0]      decoder_chars;
+  logic [7:0]             decoder_gs1;
   logic [7:0][3:0]        decoder_line;
   logic [7:0][15:0]       decoder_tile;
   logic [7:0]             decoder_active;
@@ -410,6 +411,7 @@ module bcr_engine
       .cand_symbology   (decoder_symbology[4*d]),
       .cand_length      (decoder_length[4*d]),
       .cand_chars       (decoder_chars[4*d]),
+      .cand_gs1         (decoder_gs1[4*d]),
       .cand_line        (decoder_line[4*d]),
       .cand_tile        (decoder_tile[4*d]),
       .decoder_active   (decoder_active[4*d])
@@ -443,6 +445,7 @@ module bcr_engine
       .cand_symbology   (decoder_symbology[4*d+1]),
       .cand_length      (decoder_length[4*d+1]),
       .cand_chars       (decoder_chars[4*d+1]),
+      .cand_gs1         (decoder_gs1[4*d+1]),
       .cand_line        (decoder_line[4*d+1]),
       .cand_tile        (decoder_tile[4*d+1]),
       .decoder_active   (decoder_active[4*d+1])
@@ -476,6 +479,7 @@ module bcr_engine
       .cand_symbology   (decoder_symbology[4*d+2]),
       .cand_length      (decoder_length[4*d+2]),
       .cand_chars       (decoder_chars[4*d+2]),
+      .cand_gs1         (decoder_gs1[4*d+2]),
       .cand_line        (decoder_line[4*d+2]),
       .cand_tile        (decoder_tile[4*d+2]),
       .decoder_active   (decoder_active[4*d+2])
@@ -509,6 +513,7 @@ module bcr_engine
       .cand_symbology   (decoder_symbology[4*d+3]),
       .cand_length      (decoder_length[4*d+3]),
       .cand_chars       (decoder_chars[4*d+3]),
+      .cand_gs1         (decoder_gs1[4*d+3]),
       .cand_line        (decoder_line[4*d+3]),
       .cand_tile        (decoder_tile[4*d+3]),
       .decoder_active   (decoder_active[4*d+3])
@@ -525,6 +530,7 @@ module bcr_engine
   logic [4:0]   result_length;
   logic [14:0]  result_line_mask;
   logic [239:0] result_chars;
+  logic         result_gs1;
   logic [15:0]  result_count;
   logic [15:0]  dropped_count;
   logic         result_event;
@@ -547,6 +553,7 @@ module bcr_engine
     .cand_symbology   (decoder_symbology),
     .cand_length      (decoder_length),
     .cand_chars       (decoder_chars),
+    .cand_gs1         (decoder_gs1),
     .cand_line        (decoder_line),
     .cand_tile        (decoder_tile),
     .result_valid     (result_valid),
@@ -556,6 +563,7 @@ module bcr_engine
     .result_length    (result_length),
     .result_line_mask (result_line_mask),
     .result_chars     (result_chars),
+    .result_gs1       (result_gs1),
     .result_count     (result_count),
     .dropped_count    (dropped_count),
     .result_event     (result_event),
@@ -575,6 +583,7 @@ module bcr_engine
     .result_length   (result_length),
     .result_line_mask(result_line_mask),
     .result_chars    (result_chars),
+    .result_gs1      (result_gs1),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
     .res_first       (res_first),

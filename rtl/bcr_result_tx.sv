@@ -12,6 +12,7 @@ module bcr_result_tx (
   input  logic [4:0]   result_length,
   input  logic [14:0]  result_line_mask,
   input  logic [239:0] result_chars,
+  input  logic         result_gs1,
   output logic         res_valid,
   input  logic         res_ready,
   output logic         res_first,
@@ -44,7 +45,7 @@ module bcr_result_tx (
 
   always_ff @(posedge clk) begin
     if (~buffer_full & result_valid) begin
-      header <= {25'd0, result_line_mask, result_length, result_symbology, result_tile};
+      header <= {24'd0, result_gs1, result_line_mask, result_length, result_symbology, result_tile};
       chars <= {16'd0, result_chars};
       beat_last <= 3'((6'(result_length) + 6'd7) >> 3);
     end

@@ -17,6 +17,7 @@ module bcr_vote
   input  logic [23:0]   cand_symbology,
   input  logic [39:0]   cand_length,
   input  logic [1919:0] cand_chars,
+  input  logic [7:0]    cand_gs1,
   input  logic [31:0]   cand_line,
   input  logic [127:0]  cand_tile,
   output logic          result_valid,
@@ -26,6 +27,7 @@ module bcr_vote
   output logic [4:0]    result_length,
   output logic [14:0]   result_line_mask,
   output logic [239:0]  result_chars,
+  output logic          result_gs1,
   output logic [15:0]   result_count,
   output logic [15:0]   dropped_count,
   output logic          result_event,
@@ -45,9 +47,11 @@ module bcr_vote
 
   state_t state;
 
-  // Entry layout: characters 7 bits each, symbology, length, then the line mask
+  // Entry layout: characters 7 bits each, symbology, length, the line mask, then the GS1-128 mark,
+  // which is part of the key
   localparam int KEY_W = 30 * 7 + 3 + 5;
   localparam int MASK_LSB = KEY_W;
+  localparam int GS1_BIT = MASK_LSB + 15;
 
   // Turn over the decoders: decoder i of line k, then decoder i + 1
   logic [2:0] turn;
@@ -74,6 +78,7 @@ module bcr_vote
 
   // Candidate register
   logic [KEY_W-1:0] key;
+  logic             gs1;
   logic [3:0]       line;
   logic [15:0]      tile;
   logic [7:0]       hash;
@@ -97,16 +102,17 @@ module bcr_vote
       end
       key[210 +: 3] <= cand_symbology[3*grant_index +: 3];
       key[213 +: 5] <= cand_length[5*grant_index +: 5];
+      gs1 <= cand_gs1[grant_index];
       line <= cand_line[4*grant_index +: 4];
       tile <= cand_tile[16*grant_index +: 16];
     end
   end
 
-  // Tag: the key folded onto 8 bits
+  // Tag: the key folded onto 8 bits, the mark by its entry bit
   always_ff @(posedge clk) begin
     if (state == HASH) begin
       for (int b = 0; b < 8; b++) begin
-        hash[b] <= ^(key & KEY_W'({((KEY_W + 7) / 8){8'(1 << b)}}));
+        hash[b] <= ^(key & KEY_W'({((KEY_W + 7) / 8){8'(1 << b)}})) ^ (gs1 & (b == GS1_BIT % 8));
       end
     end
   end
@@ -161,12 +167,12 @@ module bcr_vote
     table_enable = 1'b0;
     table_write = 1'b0;
     table_address = index;
-    table_write_data = {(256 - MASK_LSB - 15)'(0), new_mask, key};
+    table_write_data = {(255 - GS1_BIT)'(0), gs1, new_mask, key};
     if (state == PICK) begin
       table_enable = 1'b1;
       table_write = insert;
       table_address = (|hits) ? first_of(hits) : free_index;
-      table_write_data = {(256 - MASK_LSB - 15)'(0), 15'd1 << line, key};
+      table_write_data = {(255 - GS1_BIT)'(0), gs1, 15'd1 << line, key};
     end else if (update) begin
       table_enable = 1'b1;
       table_write = 1'b1;
@@ -193,7 +199,7 @@ module bcr_vote
         index <= table_address;
       end
       CHECK: begin
-        equal <= table_read_data[KEY_W-1:0] == key;
+        equal <= (table_read_data[KEY_W-1:0] == key) & (table_read_data[GS1_BIT] == gs1);
         stored_mask <= table_read_data[MASK_LSB +: 15];
         line_known <= table_read_data[MASK_LSB + 32'(line)];
         third_line <= lines_of(table_read_data[MASK_LSB +: 15]) == 4'd2;
@@ -298,6 +304,7 @@ module bcr_vote
   assign result_symbology = key[210 +: 3];
   assign result_length = key[213 +: 5];
   assign result_line_mask = sent_mask;
+  assign result_gs1 = gs1;
 
   always_comb begin
     for (int i = 0; i < 30; i++) begin
