@@ -21,6 +21,7 @@ module bcr_code39_slot (
   output logic [2:0]   cand_symbology,
   output logic [4:0]   cand_length,
   output logic [239:0] cand_chars,
+  output logic         cand_gs1,
   output logic [3:0]   cand_line,
   output logic [15:0]  cand_tile,
   output logic         decoder_active
@@ -56,6 +57,7 @@ module bcr_code39_slot (
     .cand_symbology   (cand_symbology),
     .cand_length      (cand_length),
     .cand_chars       (cand_chars),
+    .cand_gs1         (cand_gs1),
     .cand_line        (cand_line),
     .cand_tile        (cand_tile),
     .decoder_active   (decoder_active)
