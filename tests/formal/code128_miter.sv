@@ -28,6 +28,7 @@ module code128_miter (
   logic [2:0]   cand_symbology[2];
   logic [4:0]   cand_length[2];
   logic [239:0] cand_chars[2];
+  logic         cand_gs1[2];
   logic [3:0]   cand_line[2];
   logic [15:0]  cand_tile[2];
   logic         decoder_active[2];
@@ -37,7 +38,8 @@ module code128_miter (
     .elem_first, .elem_last, .elem_empty, .elem_line, .elem_tile, .elem_tile_end, .line_end(line_end[0]),
     .cand_valid(cand_valid[0]), .line_end_tile_end(line_end_tile_end[0]), .cand_ready,
     .cand_symbology(cand_symbology[0]), .cand_length(cand_length[0]), .cand_chars(cand_chars[0]),
-    .cand_line(cand_line[0]), .cand_tile(cand_tile[0]), .decoder_active(decoder_active[0])
+    .cand_gs1(cand_gs1[0]), .cand_line(cand_line[0]), .cand_tile(cand_tile[0]),
+    .decoder_active(decoder_active[0])
   );
 
   bcr_dec_code128_mutant mutant (
@@ -45,7 +47,8 @@ module code128_miter (
     .elem_first, .elem_last, .elem_empty, .elem_line, .elem_tile, .elem_tile_end, .line_end(line_end[1]),
     .cand_valid(cand_valid[1]), .line_end_tile_end(line_end_tile_end[1]), .cand_ready,
     .cand_symbology(cand_symbology[1]), .cand_length(cand_length[1]), .cand_chars(cand_chars[1]),
-    .cand_line(cand_line[1]), .cand_tile(cand_tile[1]), .decoder_active(decoder_active[1])
+    .cand_gs1(cand_gs1[1]), .cand_line(cand_line[1]), .cand_tile(cand_tile[1]),
+    .decoder_active(decoder_active[1])
   );
 
   // reset in the first cycle
@@ -74,6 +77,7 @@ module code128_miter (
       assert (cand_symbology[0] == cand_symbology[1]);
       assert (cand_length[0] == cand_length[1]);
       assert (cand_chars[0] == cand_chars[1]);
+      assert (cand_gs1[0] == cand_gs1[1]);
       assert (cand_line[0] == cand_line[1]);
       assert (cand_tile[0] == cand_tile[1]);
     end
@@ -127,6 +131,7 @@ module code128_miter (
   `SAME(shift)
   `SAME(length)
   `SAME(text)
+  `SAME(gs1)
   `SAME(product_valid)
   `SAME(product)
   `SAME(folded_valid)

@@ -18,8 +18,8 @@ module code128_stop (
   bcr_dec_code128 dut (
     .clk, .rst, .symbology_enable, .elem_valid, .elem_ready(), .elem_colour, .elem_width, .elem_first,
     .elem_last, .elem_empty, .elem_line, .elem_tile, .elem_tile_end, .line_end(), .cand_valid(),
-    .line_end_tile_end(), .cand_ready, .cand_symbology(), .cand_length(), .cand_chars(), .cand_line(),
-    .cand_tile(), .decoder_active()
+    .line_end_tile_end(), .cand_ready, .cand_symbology(), .cand_length(), .cand_chars(), .cand_gs1(),
+    .cand_line(), .cand_tile(), .decoder_active()
   );
 
   logic init = 1'b1;

@@ -28,6 +28,7 @@ module i2of5_miter (
   logic [2:0]   cand_symbology[2];
   logic [4:0]   cand_length[2];
   logic [239:0] cand_chars[2];
+  logic         cand_gs1[2];
   logic [3:0]   cand_line[2];
   logic [15:0]  cand_tile[2];
   logic         decoder_active[2];
@@ -37,7 +38,8 @@ module i2of5_miter (
     .elem_first, .elem_last, .elem_empty, .elem_line, .elem_tile, .elem_tile_end, .line_end(line_end[0]),
     .cand_valid(cand_valid[0]), .line_end_tile_end(line_end_tile_end[0]), .cand_ready,
     .cand_symbology(cand_symbology[0]), .cand_length(cand_length[0]), .cand_chars(cand_chars[0]),
-    .cand_line(cand_line[0]), .cand_tile(cand_tile[0]), .decoder_active(decoder_active[0])
+    .cand_gs1(cand_gs1[0]), .cand_line(cand_line[0]), .cand_tile(cand_tile[0]),
+    .decoder_active(decoder_active[0])
   );
 
   bcr_dec_i2of5_mutant #(.MUTANT(1)) mutant (
@@ -45,7 +47,8 @@ module i2of5_miter (
     .elem_first, .elem_last, .elem_empty, .elem_line, .elem_tile, .elem_tile_end, .line_end(line_end[1]),
     .cand_valid(cand_valid[1]), .line_end_tile_end(line_end_tile_end[1]), .cand_ready,
     .cand_symbology(cand_symbology[1]), .cand_length(cand_length[1]), .cand_chars(cand_chars[1]),
-    .cand_line(cand_line[1]), .cand_tile(cand_tile[1]), .decoder_active(decoder_active[1])
+    .cand_gs1(cand_gs1[1]), .cand_line(cand_line[1]), .cand_tile(cand_tile[1]),
+    .decoder_active(decoder_active[1])
   );
 
   // reset in the first cycle
@@ -92,6 +95,7 @@ module i2of5_miter (
       assert (cand_symbology[0] == cand_symbology[1]);
       assert (cand_length[0] == cand_length[1]);
       assert (cand_chars[0] == cand_chars[1]);
+      assert (cand_gs1[0] == cand_gs1[1]);
       assert (cand_line[0] == cand_line[1]);
       assert (cand_tile[0] == cand_tile[1]);
       assert (decoder_active[0] == decoder_active[1]);
