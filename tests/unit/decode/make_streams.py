@@ -16,12 +16,29 @@ LINES = 15
 LANES = params.LANES
 REGION_RECORDS = 128
 MAX_LINES = 2000
+
+# Code 128 symbols given by their values (start first): the GS1-128 mark with the same string set and
+# not set, a GS1 element string of 30 digits, and a literal GS in set A, which carries no mark
+FNC1 = 102
+MARKED = (105, FNC1, 20, 89)
+UNMARKED = (105, 20, 89)
+ELEMENT_STRING = (105, FNC1, 1, 9, 50, 60, 0, 13, 43, 52, 17, 26, 12, 31, 10, 12, 34)
+LITERAL_GS = (103, 93, 33, 34)
+
 SYMBOLS = [
     (symbols.EAN13, '590123412345'), (symbols.EAN13, '871234567890'), (symbols.EAN13, '127827812345'),
     (symbols.EAN13, '128212345678'), (symbols.UPCA, '03600029145'),
     (symbols.EAN8, '9638507'), (symbols.EAN8, '5512345'), (symbols.CODE128_ID, 'Hello-128'),
     (symbols.CODE128_ID, '12345678'), (symbols.CODE128_ID, 'AB12cd'), (symbols.CODE39_ID, 'CODE 39'),
-    (symbols.CODE39_ID, 'X-1'), (symbols.I2OF5_ID, '12345'), (symbols.I2OF5_ID, '0987654')]
+    (symbols.CODE39_ID, 'X-1'), (symbols.I2OF5_ID, '12345'), (symbols.I2OF5_ID, '0987654'),
+    (symbols.CODE128_ID, MARKED), (symbols.CODE128_ID, UNMARKED), (symbols.CODE128_ID, LITERAL_GS)]
+
+
+def encode(symbology, data, bad_check=False, ratio=2.5):
+    """A symbol from its text, or a Code 128 symbol from its values."""
+    if isinstance(data, tuple):
+        return symbols.encode_code128('', bad_check=bad_check, values=list(data))
+    return symbols.encode(symbology, data, bad_check=bad_check, ratio=ratio)
 
 
 def line_records(widths, rng, scale, jitter, reverse):
@@ -55,7 +72,7 @@ def make_tile(rng, tile_index):
     for pick in chosen:
         symbology, data = SYMBOLS[pick]
         bad = rng.random() < 0.15
-        widths, _ = symbols.encode(symbology, data, bad_check=bad, ratio=rng.choice([2.0, 2.5, 3.0]))
+        widths, _ = encode(symbology, data, bad_check=bad, ratio=rng.choice([2.0, 2.5, 3.0]))
         scale = rng.uniform(18, 40)
         jitter = rng.choice([0.0, 0.05, 0.12, 0.25])
         reverse = rng.random() < 0.5
@@ -93,6 +110,62 @@ def full_tile(rng, tile_index):
     return lines
 
 
+def mark_tile(rng, tile_index):
+    """The same string with and without the GS1-128 mark on alternate lines, which the vote must keep
+    apart, then a marked element string and a literal GS, each on three lines or more."""
+    lines = []
+    for line in range(LINES):
+        if line < 8:
+            values = MARKED if line % 2 == 0 else UNMARKED
+        elif line < 11:
+            values = ELEMENT_STRING
+        else:
+            values = LITERAL_GS
+        widths, _ = encode(symbols.CODE128_ID, values)
+        reverse = rng.random() < 0.5
+        lines.append(line_records(widths, rng, rng.uniform(18, 30), rng.choice([0.0, 0.05]), reverse))
+    return lines
+
+
+def decode_code128_marked(elements, enable):
+    """The model's Code 128 candidate with its GS1-128 mark, 1 when the first value after the start is
+    FNC1. The model reports no mark, so the value is taken where the model interprets it. The model stops at
+    the first good symbol, so the last first value that it interprets is that symbol's."""
+    leading = []
+    interpret = decode.code128_interpret
+
+    def watched(value, code_set, shift, first=False):
+        if first:
+            leading.append(value)
+        return interpret(value, code_set, shift, first=first)
+
+    decode.code128_interpret = watched
+    try:
+        candidate = decode.decode_code128(elements, enable)
+    finally:
+        decode.code128_interpret = interpret
+    if candidate:
+        candidate['gs1'] = int(leading[-1] == FNC1)
+    return candidate
+
+
+DECODERS = [decode_code128_marked if decoder is decode.decode_code128 else decoder
+            for decoder in decode.DECODERS]
+
+
+def vote_packets(per_line, tile):
+    """The model's vote and packets with the mark in the key and in header bit 39. The model's vote keys on
+    symbology and text, so the mark is carried above the symbology's three bits."""
+    keyed = [[dict(c, symbology=c['symbology'] | c.get('gs1', 0) << 3) for c in found] for found in per_line]
+    results, dropped = vote.vote_tile_detail(keyed)
+    words = []
+    for result in results:
+        packet = packets([dict(result, symbology=result['symbology'] & 7)], tile)[0]
+        packet[0] |= (result['symbology'] >> 3) << 39
+        words.append(packet)
+    return results, words, dropped
+
+
 def rendered_tiles(count):
     """Edge records of the first tiles of the orientations and symbologies case sets, through the lane
     model."""
@@ -119,7 +192,7 @@ def beat_word(line, last_batch, candidate):
     word = line << 248 | (1 << 253 if last_batch else 0)
     if candidate:
         text = candidate['text'].encode('ascii')
-        word |= 1 << 252 | len(text) << 243 | candidate['symbology'] << 240
+        word |= candidate.get('gs1', 0) << 254 | 1 << 252 | len(text) << 243 | candidate['symbology'] << 240
         for i, c in enumerate(text):
             word |= c << (8 * i)
     return word
@@ -147,6 +220,8 @@ def main():
             lines = rendered[tile]
         elif tile % 12 == 1:
             lines = full_tile(rng, tile)
+        elif tile % 12 == 7:
+            lines = mark_tile(rng, tile)
         else:
             lines = make_tile(rng, tile)
         per_line = []
@@ -163,7 +238,7 @@ def main():
                     streams[direction].append(1 << 16 | 1 << 17 | 1 << 18 | line << 19 | tile << 23
                                               | last_batch << 39)
                 elements = decode.elements_of(records, direction)
-                for s, decoder in enumerate(decode.DECODERS):
+                for s, decoder in enumerate(DECODERS):
                     candidate = decoder(elements, args.enable)
                     beats[4 * direction + s].append(beat_word(line, last_batch, candidate))
                     if candidate:
@@ -174,13 +249,13 @@ def main():
                             middle += 0 if ordered[middle] >> 15 else 1
                             corrupt = len(streams[0]) - len(ordered) + middle
             per_line.append(found_line)
-        results, dropped = vote.vote_tile_detail(per_line)
+        results, tile_packets, dropped = vote_packets(per_line, tile)
         if tile >= len(rendered) and tile % 12 == 1:
             # no string repeats, so no result, and the drop count does not depend on the order
             assert not results
             assert args.enable != 0x3F or sum(len(found) for found in per_line) == 8 * LINES
         drops += dropped
-        expected += packets(results, tile)
+        expected += tile_packets
 
     def write(name, words, width):
         with open(os.path.join(args.out, name), 'w') as f:
@@ -197,8 +272,11 @@ def main():
     write('packets.hex', [w for p in expected for w in p], 64)
     write('sizes.hex', [len(streams[0]), len(streams[1])] + [len(b) for b in beats] + [len(expected), corrupt, drops, args.enable], 32)
     found = sum(1 for b in beats for w in b if w >> 252 & 1)
-    print('streams %d/%d beats, %d candidates, %d result packets, %d dropped, corrupt record %d'
-          % (len(streams[0]), len(streams[1]), found, len(expected), drops, corrupt))
+    marked = sum(1 for b in beats for w in b if w >> 254 & 1)
+    marked_packets = sum(1 for p in expected if p[0] >> 39 & 1)
+    print('streams %d/%d beats, %d candidates (%d marked), %d result packets (%d marked), %d dropped, '
+          'corrupt record %d' % (len(streams[0]), len(streams[1]), found, marked, len(expected),
+                                 marked_packets, drops, corrupt))
 
 
 if __name__ == '__main__':

@@ -36,6 +36,7 @@ module tb_decode;
   logic [23:0]       cand_symbology;
   logic [39:0]       cand_length;
   logic [1919:0]     cand_chars;
+  logic [7:0]        cand_gs1;
   logic [31:0]       cand_line;
   logic [127:0]      cand_tile;
   logic [7:0]        decoder_active;
@@ -69,7 +70,8 @@ module tb_decode;
       .line_end (line_end[4*d]), .cand_valid (cand_valid[4*d]), .line_end_tile_end (line_end_tile_end[4*d]),
       .cand_ready (cand_ready[4*d]), .cand_symbology (cand_symbology[3*(4*d) +: 3]),
       .cand_length (cand_length[5*(4*d) +: 5]), .cand_chars (cand_chars[240*(4*d) +: 240]),
-      .cand_line (cand_line[4*(4*d) +: 4]), .cand_tile (cand_tile[16*(4*d) +: 16]),
+      .cand_gs1 (cand_gs1[4*d]), .cand_line (cand_line[4*(4*d) +: 4]),
+      .cand_tile (cand_tile[16*(4*d) +: 16]),
       .decoder_active (decoder_active[4*d])
     );
 
@@ -83,7 +85,8 @@ module tb_decode;
       .line_end_tile_end (line_end_tile_end[4*d+1]),
       .cand_ready (cand_ready[4*d+1]), .cand_symbology (cand_symbology[3*(4*d+1) +: 3]),
       .cand_length (cand_length[5*(4*d+1) +: 5]), .cand_chars (cand_chars[240*(4*d+1) +: 240]),
-      .cand_line (cand_line[4*(4*d+1) +: 4]), .cand_tile (cand_tile[16*(4*d+1) +: 16]),
+      .cand_gs1 (cand_gs1[4*d+1]), .cand_line (cand_line[4*(4*d+1) +: 4]),
+      .cand_tile (cand_tile[16*(4*d+1) +: 16]),
       .decoder_active (decoder_active[4*d+1])
     );
 
@@ -97,7 +100,8 @@ module tb_decode;
       .line_end_tile_end (line_end_tile_end[4*d+2]),
       .cand_ready (cand_ready[4*d+2]), .cand_symbology (cand_symbology[3*(4*d+2) +: 3]),
       .cand_length (cand_length[5*(4*d+2) +: 5]), .cand_chars (cand_chars[240*(4*d+2) +: 240]),
-      .cand_line (cand_line[4*(4*d+2) +: 4]), .cand_tile (cand_tile[16*(4*d+2) +: 16]),
+      .cand_gs1 (cand_gs1[4*d+2]), .cand_line (cand_line[4*(4*d+2) +: 4]),
+      .cand_tile (cand_tile[16*(4*d+2) +: 16]),
       .decoder_active (decoder_active[4*d+2])
     );
 
@@ -111,7 +115,8 @@ module tb_decode;
       .line_end_tile_end (line_end_tile_end[4*d+3]),
       .cand_ready (cand_ready[4*d+3]), .cand_symbology (cand_symbology[3*(4*d+3) +: 3]),
       .cand_length (cand_length[5*(4*d+3) +: 5]), .cand_chars (cand_chars[240*(4*d+3) +: 240]),
-      .cand_line (cand_line[4*(4*d+3) +: 4]), .cand_tile (cand_tile[16*(4*d+3) +: 16]),
+      .cand_gs1 (cand_gs1[4*d+3]), .cand_line (cand_line[4*(4*d+3) +: 4]),
+      .cand_tile (cand_tile[16*(4*d+3) +: 16]),
       .decoder_active (decoder_active[4*d+3])
     );
   end
@@ -124,6 +129,7 @@ module tb_decode;
   logic [4:0]   result_length;
   logic [14:0]  result_line_mask;
   logic [239:0] result_chars;
+  logic         result_gs1;
   logic [15:0]  result_count;
   logic [15:0]  dropped_count;
   logic         result_event;
@@ -138,10 +144,12 @@ module tb_decode;
   bcr_vote u_vote (
     .clk (vote_clk), .rst (rst), .line_end (line_end), .cand_valid (cand_valid),
     .line_end_tile_end (line_end_tile_end), .cand_ready (cand_ready), .cand_symbology (cand_symbology),
-    .cand_length (cand_length), .cand_chars (cand_chars), .cand_line (cand_line), .cand_tile (cand_tile),
+    .cand_length (cand_length), .cand_chars (cand_chars), .cand_gs1 (cand_gs1), .cand_line (cand_line),
+    .cand_tile (cand_tile),
     .result_valid (result_valid), .result_ready (result_ready), .result_tile (result_tile),
     .result_symbology (result_symbology), .result_length (result_length),
-    .result_line_mask (result_line_mask), .result_chars (result_chars), .result_count (result_count),
+    .result_line_mask (result_line_mask), .result_chars (result_chars), .result_gs1 (result_gs1),
+    .result_count (result_count),
     .dropped_count (dropped_count), .result_event (result_event), .drop_event (drop_event),
     .vote_active (vote_active)
   );
@@ -150,6 +158,7 @@ module tb_decode;
     .clk (clk), .rst (rst), .rst_early (rst_early), .result_valid (result_valid),
     .result_ready (result_ready), .result_tile (result_tile), .result_symbology (result_symbology),
     .result_length (result_length), .result_line_mask (result_line_mask), .result_chars (result_chars),
+    .result_gs1 (result_gs1),
     .res_valid (res_valid), .res_ready (res_ready), .res_first (res_first), .res_last (res_last),
     .res_data (res_data)
   );
@@ -192,10 +201,11 @@ module tb_decode;
               || (line_end_tile_end[i] != want[253])
               || (cand_valid[i] && ((cand_symbology[3*i +: 3] != want[242:240])
                                     || (cand_length[5*i +: 5] != want[247:243])
-                                    || (cand_chars[240*i +: 240] != want[239:0])))) begin
-            $display("MISMATCH decoder %0d beat %0d: line %0d valid %0b sym %0d len %0d chars %h, model %h",
+                                    || (cand_chars[240*i +: 240] != want[239:0])
+                                    || (cand_gs1[i] != want[254])))) begin
+            $display("MISMATCH decoder %0d beat %0d: line %0d valid %0b sym %0d len %0d mark %0b chars %h, model %h",
                      i, beat_count[i], cand_line[4*i +: 4], cand_valid[i], cand_symbology[3*i +: 3],
-                     cand_length[5*i +: 5], cand_chars[240*i +: 240], want);
+                     cand_length[5*i +: 5], cand_gs1[i], cand_chars[240*i +: 240], want);
             errors++;
           end
           beat_count[i]++;

@@ -30,6 +30,7 @@ module decode_checks_tb;
   logic [DECODERS-1:0][2:0]   cand_symbology;
   logic [DECODERS-1:0][4:0]   cand_length;
   logic [DECODERS-1:0][239:0] cand_chars;
+  logic [DECODERS-1:0]        cand_gs1;
   logic [DECODERS-1:0][3:0]   cand_line;
   logic [DECODERS-1:0][15:0]  cand_tile;
   logic [DECODERS-1:0]        decoder_active;
@@ -59,8 +60,8 @@ module decode_checks_tb;
     .elem_tile_end (elem_word[0][39]),
     .line_end (line_end[0]), .cand_valid (cand_valid[0]), .line_end_tile_end (line_end_tile_end[0]),
     .cand_ready (cand_ready[0]), .cand_symbology (cand_symbology[0]), .cand_length (cand_length[0]),
-    .cand_chars (cand_chars[0]), .cand_line (cand_line[0]), .cand_tile (cand_tile[0]),
-    .decoder_active (decoder_active[0])
+    .cand_chars (cand_chars[0]), .cand_gs1 (cand_gs1[0]), .cand_line (cand_line[0]),
+    .cand_tile (cand_tile[0]), .decoder_active (decoder_active[0])
   );
 
   bcr_dec_code128 u_code128 (
@@ -71,8 +72,8 @@ module decode_checks_tb;
     .elem_tile_end (elem_word[1][39]),
     .line_end (line_end[1]), .cand_valid (cand_valid[1]), .line_end_tile_end (line_end_tile_end[1]),
     .cand_ready (cand_ready[1]), .cand_symbology (cand_symbology[1]), .cand_length (cand_length[1]),
-    .cand_chars (cand_chars[1]), .cand_line (cand_line[1]), .cand_tile (cand_tile[1]),
-    .decoder_active (decoder_active[1])
+    .cand_chars (cand_chars[1]), .cand_gs1 (cand_gs1[1]), .cand_line (cand_line[1]),
+    .cand_tile (cand_tile[1]), .decoder_active (decoder_active[1])
   );
 
   int position [DECODERS];
@@ -117,13 +118,15 @@ module decode_checks_tb;
         want = beats[d * MAX_BEATS + beat[d]];
 
         // a held beat must not change
-        if (offered && (offered_tile_line != {43'(0), cand_valid[d], cand_tile[d], cand_line[d]})) begin
-          $display("%s beat %0d (tile %04h line %0d): beat changed while held, tile tag %04h line %0d valid %0b",
-                   names[d], beat[d], want[271:256], want[251:248], cand_tile[d], cand_line[d], cand_valid[d]);
+        if (offered && (offered_tile_line != {42'(0), cand_gs1[d], cand_valid[d], cand_tile[d], cand_line[d]}))
+        begin
+          $display("%s beat %0d (tile %04h line %0d): beat changed while held, tile tag %04h line %0d valid %0b mark %0b",
+                   names[d], beat[d], want[271:256], want[251:248], cand_tile[d], cand_line[d], cand_valid[d],
+                   cand_gs1[d]);
           errors[d]++;
         end
         offered <= ~cand_ready[d];
-        offered_tile_line <= {43'(0), cand_valid[d], cand_tile[d], cand_line[d]};
+        offered_tile_line <= {42'(0), cand_gs1[d], cand_valid[d], cand_tile[d], cand_line[d]};
 
         if (cand_ready[d]) begin
           if (beat[d] >= int'(sizes[2*d+1])) begin
@@ -150,6 +153,10 @@ module decode_checks_tb;
               $display("%s beat %0d (tile %04h line %0d): symbology %0d length %0d text %h, model %h", names[d],
                        beat[d], want[271:256], want[251:248], cand_symbology[d], cand_length[d], cand_chars[d],
                        want[255:0]);
+              errors[d]++;
+            end else if (cand_valid[d] && (cand_gs1[d] != want[254])) begin
+              $display("%s beat %0d (tile %04h line %0d): GS1-128 mark %0b, model %0b, text %h", names[d], beat[d],
+                       want[271:256], want[251:248], cand_gs1[d], want[254], cand_chars[d]);
               errors[d]++;
             end
           end

@@ -16,6 +16,7 @@ LINES = 15
 LAST_BATCH = (LINES - 1) // params.LANES
 ENABLE = 0x3F
 STOP = 106
+FNC1 = 102
 
 
 def records_of(widths, rng, scale, jitter, reverse=False):
@@ -100,8 +101,31 @@ def code128_line(rng, values, tail=None):
     return records
 
 
+def decode_code128_marked(elements, enable):
+    """The model's Code 128 candidate with its GS1-128 mark, 1 when the first value after the start is
+    FNC1. The model reports no mark, so the value is taken where the model interprets it. The model stops at
+    the first good symbol, so the last first value that it interprets is that symbol's."""
+    leading = []
+    interpret = decode.code128_interpret
+
+    def watched(value, code_set, shift, first=False):
+        if first:
+            leading.append(value)
+        return interpret(value, code_set, shift, first=first)
+
+    decode.code128_interpret = watched
+    try:
+        candidate = decode.decode_code128(elements, enable)
+    finally:
+        decode.code128_interpret = interpret
+    if candidate:
+        candidate['gs1'] = int(leading[-1] == FNC1)
+    return candidate
+
+
 def code128_tiles(rng):
-    """Symbols that end without a data character, each beside a good symbol, then random symbols."""
+    """Symbols that end without a data character, each beside a good symbol, then GS1-128 marks, then
+    random symbols."""
     # stop right after Start B, then the only value equal to Start B's check
     empty = [[104], [104, 1]]
 
@@ -123,6 +147,21 @@ def code128_tiles(rng):
     for values in empty:
         good = [104] + [rng.randrange(0, 96) for _ in range(rng.randrange(1, 6))]
         lines.append(code128_line(rng, values, tail=good + [code128_check(good)]))
+
+    # GS1-128 marks: a leading FNC1 marks, a later one and a literal GS in set A do not
+    marked = [[105, FNC1, 20, 89], [105, 20, 89], [103, 93, 33, 34], [105, 10, 12, FNC1, 20, 89],
+              [104, FNC1, 65, 98, FNC1, 66],
+              [105, FNC1, 1, 9, 50, 60, 0, 13, 43, 52, 17, 26, 12, 31, 10, 12, 34]]
+    for values in marked:
+        lines.append(code128_line(rng, values + [code128_check(values)]))
+
+    # A failed symbol's mark must not reach the next symbol on the line, nor an unmarked symbol on the next
+    # line, and a failed unmarked symbol must not keep a marked one from its mark.
+    for first, second in (([105, FNC1, 20, 89], [105, 20, 89]), ([105, 20, 89], [105, FNC1, 20, 89]),
+                          ([104, FNC1, 33], [104, 33]), ([105, FNC1, 12], [103, 93, 33])):
+        bad = first + [(code128_check(first) + 1) % 103]
+        lines.append(code128_line(rng, bad, tail=second + [code128_check(second)]))
+        lines.append(code128_line(rng, second + [code128_check(second)]))
 
     for _ in range(40):
         if rng.random() < 0.2:
@@ -165,7 +204,7 @@ def stream(tiles, decoder, rng):
             candidate = decoder(decode.elements_of(records, 0), ENABLE)
             if candidate:
                 text = candidate['text'].encode('ascii')
-                beat |= 1 << 252 | len(text) << 243 | candidate['symbology'] << 240
+                beat |= candidate.get('gs1', 0) << 254 | 1 << 252 | len(text) << 243 | candidate['symbology'] << 240
                 for i, c in enumerate(text):
                     beat |= c << (8 * i)
             beats.append(beat)
@@ -183,7 +222,7 @@ def main():
 
     sizes = []
     for name, tiles, decoder in (('code39', code39_tiles(rng, args.tiles), decode.decode_code39),
-                                 ('code128', code128_tiles(rng), decode.decode_code128)):
+                                 ('code128', code128_tiles(rng), decode_code128_marked)):
         words, beats = stream(tiles, decoder, rng)
         with open(os.path.join(args.out, name + '_elements.hex'), 'w') as f:
             f.writelines('%016x\n' % w for w in words)

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Code 39 and Code 128 decoder checks: the real decoders must pass, the copy with draw 90 must fail on
-# the tile tag, and the copy with draw 98 must pass, because that mutant is equivalent at the ports.
+# the tile tag, the copy with draw 98 must pass, because that mutant is equivalent at the ports, and a copy
+# that keeps the GS1-128 mark over a start must fail on the mark.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/decode_checks
@@ -88,4 +89,23 @@ fi
 grep -m 3 '^code128 beat' "$folder/run.log"
 echo "control caught: $(grep -c '^code128 beat [0-9]* (tile [0-9a-f]* line [0-9]*): candidate 1, model 0, length 0 ' "$folder/run.log") symbols without data accepted"
 
-echo "decode checks: the real decoders passed, mutant 90 failed on the tile tag, mutant 98 passed and its control failed"
+# A copy whose start does not clear the GS1-128 mark must fail on the mark, which shows that the stream
+# has an unmarked symbol after a marked one, on the same line or the next.
+echo "control: Code 128 mark not cleared at a start"
+folder=$out/mark_kept
+mkdir -p "$folder/rtl"
+cp "$root/rtl/"*.sv "$folder/rtl/"
+sed "s/^\( *\)gs1_next = 1'b0;$/\1gs1_next = gs1;/" "$root/rtl/bcr_dec_code128.sv" > "$folder/rtl/bcr_dec_code128.sv"
+if [ "$(diff "$root/rtl/bcr_dec_code128.sv" "$folder/rtl/bcr_dec_code128.sv" | grep -c '^[<>]')" -ne 2 ]; then
+  echo "FAIL: the control did not change exactly the start of the Code 128 copy"
+  exit 1
+fi
+bench "$folder" "$folder/rtl"
+if [ "$status" -eq 0 ] || ! grep -q '^code128 beat [0-9]* (tile [0-9a-f]* line [0-9]*): GS1-128 mark 1, model 0' "$folder/run.log"; then
+  echo "FAIL: the control did not fail on a mark kept from an earlier symbol"
+  exit 1
+fi
+grep -m 3 '^code128 beat' "$folder/run.log"
+echo "control caught: $(grep -c '^code128 beat [0-9]* (tile [0-9a-f]* line [0-9]*): GS1-128 mark 1, model 0' "$folder/run.log") beats with a kept mark"
+
+echo "decode checks: the real decoders passed, mutant 90 failed on the tile tag, mutant 98 passed, and both controls failed"

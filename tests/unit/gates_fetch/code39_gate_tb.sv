@@ -28,6 +28,7 @@ module code39_gate_tb;
   logic [2:0]   cand_symbology;
   logic [4:0]   cand_length;
   logic [239:0] cand_chars;
+  logic         cand_gs1;
   logic [3:0]   cand_line;
   logic [15:0]  cand_tile;
   logic         decoder_active;
@@ -54,6 +55,7 @@ module code39_gate_tb;
     .cand_symbology   (cand_symbology),
     .cand_length      (cand_length),
     .cand_chars       (cand_chars),
+    .cand_gs1         (cand_gs1),
     .cand_line        (cand_line),
     .cand_tile        (cand_tile),
     .decoder_active   (decoder_active)
@@ -102,10 +104,10 @@ module code39_gate_tb;
       end else if (cand_line != want[251:248] || cand_valid != want[252] ||
                    line_end_tile_end != want[253] ||
                    (cand_valid && (cand_symbology != 3'd4 || cand_length != want[247:243] ||
-                                   cand_chars != want[239:0]))) begin
+                                   cand_chars != want[239:0] || cand_gs1 != 1'b0))) begin
         errors++;
-        $display("code39 gate: line %0d beat valid %0b length %0d chars %h, model %h", cand_line,
-                 cand_valid, cand_length, cand_chars, want);
+        $display("code39 gate: line %0d beat valid %0b length %0d mark %0b chars %h, model %h", cand_line,
+                 cand_valid, cand_length, cand_gs1, cand_chars, want);
       end
       beat_count++;
       candidates += int'(cand_valid);

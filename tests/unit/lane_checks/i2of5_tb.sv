@@ -27,6 +27,7 @@ module i2of5_tb;
   logic [2:0]   cand_symbology;
   logic [4:0]   cand_length;
   logic [239:0] cand_chars;
+  logic         cand_gs1;
   logic [3:0]   cand_line;
   logic [15:0]  cand_tile;
   logic         decoder_active;
@@ -52,6 +53,7 @@ module i2of5_tb;
     .cand_symbology    (cand_symbology),
     .cand_length       (cand_length),
     .cand_chars        (cand_chars),
+    .cand_gs1          (cand_gs1),
     .cand_line         (cand_line),
     .cand_tile         (cand_tile),
     .decoder_active    (decoder_active)
@@ -117,6 +119,9 @@ module i2of5_tb;
       fail($sformatf("candidate %0d \"%s\" on line %0d of tile %0d, expected %0d \"%s\"", cand_symbology,
                      text_of(cand_chars, cand_length), want[251:248], want[269:254], want[242:240],
                      text_of(want[239:0], length)));
+    end else if (want[252] && cand_gs1 !== 1'b0) begin
+      fail($sformatf("candidate on line %0d of tile %0d has GS1-128 mark %b, expected 0", want[251:248],
+                     want[269:254], cand_gs1));
     end
     candidates += int'(cand_valid === 1'b1);
     taken_beats++;
