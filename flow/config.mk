@@ -73,10 +73,21 @@ export CAP_MARGIN        = 10
 # Repair after placement, with buffers on the scan ports
 export PRE_RESIZE_TCL = flow/scan_buffers.tcl
 
-# Clock tree. Timing is repaired in the hook, once the port delays count from the built tree.
+# Clock tree. Timing is repaired in the hook, once the port delays count from the built tree. The
+# builder keeps about 46 ps back for what legalizing and routing add to its skew (CTS-0911). Against a
+# limit of 25 ps that reserve made it balance with two more levels, which put the port registers of
+# the release 2.0 netlist 30 to 44 ps later than the SoC balances each slot to. At 40 ps the tree is
+# two levels shallower, with 28 ps of skew, and CLOCK_ROOT_PAD buffers ahead of its root then set the
+# insertion at the port registers of each product (flow/cts_repair.tcl): none for the base, which lands
+# 11 ps early at SS, and one of about 25 ps for the narrow revision (run 20).
 export PRE_CTS_TCL            = flow/cts_prepare.tcl
 export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-                                -root_buf BUFx12_ASAP7_75t_L -max_skew 25
+                                -root_buf BUFx12_ASAP7_75t_L -max_skew 40
+export CLOCK_ROOT_PAD_CELL    = BUFx4_ASAP7_75t_L
+CLOCK_ROOT_PAD_base          ?= 0
+CLOCK_ROOT_PAD_narrow        ?= 1
+export CLOCK_ROOT_PAD        ?= $(CLOCK_ROOT_PAD_$(REVISION))
+export CLOCK_TAP_BUFFER       = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts_repair.tcl
 
@@ -86,7 +97,15 @@ export POST_CTS_TCL           = flow/cts_repair.tcl
 # apart from it.
 export SKIP_PIN_SWAP = 1
 
+# Hold credit of the tile link and result stream inputs in ps (flow/link_inputs.tcl). tile_first
+# reaches the beat counter through one gate, and at a credit of 8 the repairs buffered that path for
+# hold that the routed extraction then read 20 ps better, in the control logic that the tile link's
+# setup runs through: 6 ps of setup were left at SS in the narrow revision, and -67 ps in the base once
+# the stock repair after global routing kept off the inputs' own nets too (run 20).
+export LINK_INPUT_HOLD_CREDIT ?= 16
+
 # Routing and finish
+export PRE_GLOBAL_ROUTE_TCL  = flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_repair.tcl
 export FILL_CELLS            = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export PRE_FINAL_REPORT_TCL  = flow/final_prepare.tcl

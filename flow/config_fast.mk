@@ -21,8 +21,10 @@ export POST_CTS_TCL     = flow/fast_cts.tcl
 export LINK_BEAT_OFFSET ?= 0
 export LINK_BEAT_BUFFER ?= BUFx2_ASAP7_75t_L
 
-# Hold repair counts the tile link and result stream inputs as arriving 16 ps after their minimum
-# input delay, not 8. Every picosecond of hold delay on these inputs costs about 1.7 ps of setup at
-# SS, which the tile link lacks at 0.909 ns, and the routed extraction reads their hold 9 to 12 ps
-# better than the estimates that repair sees.
-export LINK_INPUT_HOLD_CREDIT ?= 16
+# Clock tree. At 0.909 ns the tile link has no room for the hold buffers that a skew of 30 to 40 ps
+# brings to its control registers, so the grade keeps a skew limit of 25 ps. The trunk is SLVT, which
+# keeps the tree as short as the 40 ps limit does for the 1.0 GHz revisions, and one buffer ahead of
+# the root puts the grade's port registers at the narrow slot's insertion.
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+                  -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL -max_skew 25
+CLOCK_ROOT_PAD_fast ?= 1

@@ -100,6 +100,22 @@ proc sram_offset {name registers} {
     expr {[arrival_ps [get_pins $name/clk]] - $total / [llength $registers]}
 }
 
+# Insertion delay. The tree is built short, and CLOCK_ROOT_PAD buffers between the clk port and the
+# root then bring the port registers to the insertion that the SoC balances the block's slot to. The
+# pad sits beside the root, so it shifts every sink alike and leaves the skew as the tree built it.
+set root_loads {}
+foreach iterm [[$block findNet clk] getITerms] {
+    if {[$iterm isInputSignal]} { lappend root_loads $iterm }
+}
+if {[llength $root_loads] != 1} { error "the clk port drives [llength $root_loads] pins, not the one root of its tree" }
+set root [[lindex $root_loads 0] getInst]
+lassign [center_of [$root getBBox]] root_x root_y
+for {set pad 0} {$pad < $::env(CLOCK_ROOT_PAD)} {incr pad} {
+    insert_buffer -net clk -buffer_cell $::env(CLOCK_ROOT_PAD_CELL) -location [list [expr {double($root_x) / $dbu}] \
+        [expr {double($root_y) / $dbu}]] -buffer_name clock_root_pad -net_name clock_root_pad
+}
+puts "Clock tree: $::env(CLOCK_ROOT_PAD) $::env(CLOCK_ROOT_PAD_CELL) ahead of the root [$root getName]"
+
 # Every SRAM clock is driven by a cell of its own beside the macro's clock pin: the clock gate of a
 # tile bank or an edge list, and for the vote SRAM, on the vote unit's gated clock, a new buffer of the
 # leaf buffers' size. The cell's clock input is tapped from the tree at the input of the leaf buffer
@@ -153,6 +169,7 @@ foreach entry $taps {
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
+set tap_index 0
 foreach entry $chosen {
     lassign $entry inst cell input levels
     set name [get_full_name [get_cells [$inst getName]]]
@@ -170,6 +187,38 @@ foreach entry $chosen {
         set offset [lindex $offsets $level]
         if {$offset >= -25.0 && $offset <= 20.0 && ($best eq "" || $offset < [lindex $offsets $best])} { set best $level }
     }
+    # A step between two levels can be wider than the window (54 ps on an LVT tree). The latest level
+    # that comes too early is then tried once more with a buffer of its own ahead of the cell, about a
+    # buffer delay later, and kept if that lands inside the window.
+    set tap_buffer NULL
+    if {$best eq ""} {
+        for {set level 1} {$level < [llength $offsets]} {incr level} {
+            if {[lindex $offsets $level] < -25.0} break
+        }
+        if {$level < [llength $offsets]} {
+            set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)] "clkbuf_tap_$tap_index"]
+            set tap_net [odb::dbNet_create $block "clknet_tap_$tap_index"]
+            incr tap_index
+            $tap_net setSigType CLOCK
+            [$tap_buffer findITerm A] connect [lindex $levels $level]
+            [$tap_buffer findITerm Y] connect $tap_net
+            beside_pin $tap_buffer $inst [$inst findITerm clk]
+            $input disconnect
+            $input connect $tap_net
+            estimate_parasitics -placement
+            set buffered [sram_offset $name $registers]
+            if {$buffered >= -25.0 && $buffered <= 20.0} {
+                set best $level
+                lset levels $level $tap_net
+                lset offsets $level $buffered
+            } else {
+                $input disconnect
+                odb::dbInst_destroy $tap_buffer
+                odb::dbNet_destroy $tap_net
+                set tap_buffer NULL
+            }
+        }
+    }
     if {$best eq ""} {
         set best 0
         for {set level 1} {$level < [llength $offsets]} {incr level} {
@@ -178,8 +227,9 @@ foreach entry $chosen {
     }
     $input disconnect
     $input connect [lindex $levels $best]
-    puts [format "Clock tree: %s tapped %d levels above its leaf on %s, %d registers, macro clock %s ps from their mean" \
-              [$cell getName] $best [[lindex $levels $best] getName] [llength $registers] \
+    puts [format "Clock tree: %s tapped %d levels above its leaf%s on %s, %d registers, macro clock %s ps from their mean" \
+              [$cell getName] $best [expr {$tap_buffer ne "NULL" ? " through a buffer" : ""}] \
+              [[lindex $levels $best] getName] [llength $registers] \
               [join [lmap offset $offsets { format %+.1f $offset }] " / "]]
 }
 global_connect
@@ -188,6 +238,7 @@ global_connect
 read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 source flow/link_inputs.tcl
+split_link_forks
 hold_link_input_nets
 credit_link_input_hold
 repair_timing_helper
