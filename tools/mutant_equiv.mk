@@ -1,6 +1,6 @@
 # Sequential equivalence from reset of mutated RTL copies (tests/mutants/) with the frozen RTL
 
-.PHONY: mutant-equiv mutant-equiv-changed
+.PHONY: mutant-equiv mutant-equiv-changed mutant-equiv-rules
 
 MUTANT_EQ_ROOT    = $(abspath $(or $(realpath build),build))/mutant_equiv
 MUTANT_EQ_THREADS ?= 3
@@ -64,6 +64,37 @@ MUTANT_EQ_TOP_90-engine     = bcr_engine
 MUTANT_EQ_FILES_90-engine   = $(RTL_FILES)
 MUTANT_EQ_KIND_90-engine    = top
 
+# Scopes with a port rule: the block inside a wrapper from tests/mutants/blocks/ that drives its inputs
+# or reads its outputs as the engine does. RULE=0 drops the rule, which must give a difference, and
+# GAP=1 adds the tile gap of the edge store to the Code 39 stream.
+MUTANT_EQ_TOP_6-granted          = bcr_fetch_granted
+MUTANT_EQ_FILES_6-granted        = $(MUTANT_EQ_FETCH) tests/mutants/blocks/bcr_fetch_granted.sv
+MUTANT_EQ_KIND_6-granted         = block
+MUTANT_EQ_PARAMETERS_6-granted   = MUTANT=1
+
+MUTANT_EQ_TOP_6-granted-free        = $(MUTANT_EQ_TOP_6-granted)
+MUTANT_EQ_FILES_6-granted-free      = $(MUTANT_EQ_FILES_6-granted)
+MUTANT_EQ_KIND_6-granted-free       = block
+MUTANT_EQ_SHARED_6-granted-free     = RULE=0
+MUTANT_EQ_PARAMETERS_6-granted-free = MUTANT=1
+
+MUTANT_EQ_TOP_90-beat            = bcr_code39_beat
+MUTANT_EQ_FILES_90-beat          = $(MUTANT_EQ_DECODER) rtl/bcr_dec_code39.sv tests/mutants/blocks/bcr_code39_beat.sv
+MUTANT_EQ_KIND_90-beat           = block
+MUTANT_EQ_PARAMETERS_90-beat     = MUTANT=1
+
+MUTANT_EQ_TOP_90-beat-gap        = $(MUTANT_EQ_TOP_90-beat)
+MUTANT_EQ_FILES_90-beat-gap      = $(MUTANT_EQ_FILES_90-beat)
+MUTANT_EQ_KIND_90-beat-gap       = block
+MUTANT_EQ_SHARED_90-beat-gap     = GAP=1
+MUTANT_EQ_PARAMETERS_90-beat-gap = MUTANT=1
+
+MUTANT_EQ_TOP_90-beat-free          = $(MUTANT_EQ_TOP_90-beat)
+MUTANT_EQ_FILES_90-beat-free        = $(MUTANT_EQ_FILES_90-beat)
+MUTANT_EQ_KIND_90-beat-free         = block
+MUTANT_EQ_SHARED_90-beat-free       = RULE=0
+MUTANT_EQ_PARAMETERS_90-beat-free   = MUTANT=1
+
 MUTANT_EQ_TOP_98            = bcr_dec_code128
 MUTANT_EQ_FILES_98          = $(MUTANT_EQ_DECODER) rtl/bcr_dec_code128.sv
 MUTANT_EQ_KIND_98           = block
@@ -122,6 +153,17 @@ mutant-equiv-%:
 	    status=$$?; grep 'Verdict:' eqcheck.log | sed 's/^.*\[eqcheck\] //' > verdict.txt; cat wall.txt verdict.txt; exit $$status; }
 
 mutant-equiv: $(addprefix mutant-equiv-,$(MUTANT_EQ_NAMES))
+
+# A scope without its port rule must end in a difference (exit 1), or the rule proves nothing.
+mutant-equiv-fails-%:
+	$(call mutant_eq_prepare,$*)
+	cd $(call mutant_eq_dir,$*) && { /usr/bin/time -f 'wall %e s' -o wall.txt $(EQCHECK) --config job.yaml; \
+	    status=$$?; grep 'Verdict:' eqcheck.log | sed 's/^.*\[eqcheck\] //' > verdict.txt; cat wall.txt verdict.txt; \
+	    test $$status -eq 1 && grep -q 'NOT-EQUIVALENT' verdict.txt; }
+
+# The scopes with port rules, each with its control
+mutant-equiv-rules: mutant-equiv-6-granted mutant-equiv-fails-6-granted-free \
+                    mutant-equiv-90-beat mutant-equiv-90-beat-gap mutant-equiv-fails-90-beat-free
 
 # The same flow must report a difference (exit 1) for a patch whose change reaches the outputs: Code 128
 # candidates that name the symbology of UPC-A.
