@@ -36,7 +36,7 @@ test:
 	    fnc1-unit      "bash tests/unit/fnc1/run.sh" \
 	    fast-function  "$(MAKE) --no-print-directory test-fast-function"
 
-# Proofs that two surviving mutants equal the real RTL at their units' ports, with their controls
+# Proofs that surviving mutants equal the real RTL at their units' ports, with their controls
 .PHONY: mutant-proofs
 mutant-proofs:
 	sh tests/formal/run.sh
