@@ -531,17 +531,53 @@ at the engine's ports.
 
 The three that pass behave like the real RTL at the ports of their unit. In draw 98 ``have_last`` is 0
 only while ``length`` is 0, which the stop check already rejects. In draw 103 ``active`` is only written
-early, with the value that the decoder writes when it resumes. ``make mutant-proofs``
-(``tests/formal/run.sh``, in the CI suite) proves both by k-induction with the open formal tools, which
-stand in here because the equivalence checker gave no answer on these mutants (run 08). Each proof is a
-miter of the real and the mutated decoder from a reset in the first cycle, with both copies starting
-from the same arbitrary state. The Code 128 miter compares ``elem_ready``, ``line_end`` and
-``decoder_active`` in every cycle and the beat fields while ``line_end`` is 1, and assumes nothing about
-the inputs. The I2of5 miter compares every output in every cycle and assumes the port rule that the
-element after one with ``elem_last`` carries ``elem_first``. Two controls must fail and do: the weaker
-invariant "active implies ``have_last``" has a counterexample 14 cycles after reset, and without the port
-rule the I2of5 lemma on the held step has one at cycle 7. Draw 7 rests on reasoning and simulation only:
-every cycle of the dropped fetch stage is also covered by the stepper's or the sample queue's term of
-``fetch_busy``, and a k-induction proof of that needs lemmas on the word cache that were not written.
-The three stay listed as survivors of the sign-off draw, whose configuration lists no mutant as
+early, with the value that the decoder writes when it resumes. In draw 7 the last grant delay stage of
+lane 1 leaves ``fetch_busy``, but a word in that stage is filled in the same cycle, and the sample that
+waits for it is still in the stepper or the sample queue, whose terms keep ``fetch_busy`` at 1.
+``make mutant-proofs`` (``tests/formal/run.sh``, in the CI suite) proves all three by k-induction with
+the open formal tools, which stand in here because the equivalence checker gave no answer on these
+mutants (runs 08 and 19). Each proof is a miter of the real and the mutated unit from a reset in the
+first cycle, with both copies starting from the same arbitrary state.
+
+===================  ============================================================================
+Miter                Port rule and comparison
+===================  ============================================================================
+Code 128, draw 98    no input rule; ``elem_ready``, ``line_end`` and ``decoder_active`` in every cycle,
+                     the beat fields while ``line_end`` is 1
+I2of5, draw 103      the element after one with ``elem_last`` carries ``elem_first``; every output in
+                     every cycle
+Lane fetch, draw 7   the arbiter grants only a port that asks (Bank arbiter), the crossbar returns a
+                     granted word four cycles later (Read crossbar), and a line starts only while
+                     ``fetch_busy`` is 0, which the sequencer keeps and the memory unit testbench
+                     asserts (Protocol model), all in :doc:`memory`; every output in every cycle
+===================  ============================================================================
+
+The lane fetch proof needs lemmas on the word cache. A word in a request register or a grant delay
+stage is allocated and not filled, it is the only word in flight for its cache entry, and the entry is
+busy or needed by the stepper's sample with a matching tag. A busy entry's last user is in the sample
+queue, whose entries carry consecutive sample numbers from the count of samples that have left, and that
+user reads the entry in pixel select. So no sample that waits for a word can leave before the word's
+fill. A cover shows a word reaching the last delay stage under the port rules, seven cycles after reset.
+Three controls must fail and do: the weaker invariant "active implies ``have_last``" has a
+counterexample 14 cycles after reset, without the port rule the I2of5 lemma on the held step has one at
+cycle 7, and with grants that no port asked for ``fetch_busy`` differs at cycle 5.
+
+Draw 90 is caught by ``tests/unit/decode_checks/run.sh`` and does change the Code 39 decoder's ports. The
+mutant loads ``cand_tile`` in every cycle but the one that raises the beat, so while a beat with a
+candidate waits for ``cand_ready``, ``cand_tile`` follows the item behind the line's last element. When
+the first element of the next tile is taken in the cycle right after that last element, which the ports
+allow, the held beat shows the next tile's tag. The Code 39 miter compares ``cand_tile`` only with
+``line_end`` and ``cand_valid`` both 1 (the only beats whose tag the vote unit uses) and every other
+output in every cycle. It assumes that the stream starts with a line's first element after reset and that
+an element without ``elem_first`` carries the tag of the element before it, as a line of one batch does
+(:doc:`edges`, Element streams). On a line that reads ``*AA*`` followed at once by the next tile, it
+finds the difference 48 cycles after reset, on the second cycle of the held beat, in which the beat is
+taken. With one more rule, an empty cycle of the decoder (``elem_ready`` 1, no element) between the last
+element of one tile tag and the first of the next, k-induction proves the two equal. A cover shows that
+the held beat with a candidate is still reached under that rule, and with ``cand_tile`` compared in every
+cycle the miter fails one cycle after reset. The edge store left 16 cycles between tiles in run 08, but
+this specification gives no such bound. The equivalence checker, given the same rules through a wrapper,
+found neither the trace nor a proof (run 19).
+
+All six stay listed as survivors of the sign-off draw, whose configuration lists no mutant as
 equivalent.

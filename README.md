@@ -82,7 +82,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 | Labels longer than 30 characters with separators | a label whose string with its GS characters exceeds 30 characters, which release 1.1 read without them, is not read in release 1.2, as the specification's limit requires |
 | Nets the ECO's detailed route moved | beside the touched nets (98 in the base, 101 in the narrow revision), the router moved short pieces of 1 net in the base and 5 in the narrow revision at pins next to the rewired spares, among them the clock leaf net `clknet_leaf_40_clk` in the narrow revision (its drop from M7 to one pin moved by about 0.1 um). No clock net was protected from the ECO route; the sign-off `frozen` check finds the clock tree unchanged and the own clock check gives release 1.1's figures within 0.1 ps |
 | Sign-off `rtl` check | 92 (release 1.1), 94 (release 1.2) and 102 (grade fast) of 51,828 compare points, registers of the resamplers among them, rest on 20,000 random cycles rather than a proof, as the check's note says; the `equiv` check and, for the ECO, the pre-route proof are full proofs |
-| Surviving mutants | 3 of 30 (lane 1's grant delay bit behind a clock-gate enable, a lost reset of a resampler valid, a Code 39 clock gate held open) and 3 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`) survive, the same six mutations as in release 1.0 (draw numbers 7, 17, 21, 90, 98, 103 since the SRAM gates added sites). The locked block bench catches none of them. Unit benches outside it now catch three (the Code 39 gate held open, the resampler valid's reset, the Code 39 candidate tile) and pass on the other three. Of these, `make mutant-proofs` proves the Code 128 and I2of5 mutants equal to the real decoders at their ports by k-induction, and the lane fetch mutant rests on reasoning and simulation (`doc/spec/decode.rst`). The equivalence checker's runs on the whole engine against the frozen RTL of release 1.0 (`make mutant-equiv`) gave no answer (run 08), and the sign-off configuration lists none as equivalent. The bars (85% and 70%) are met |
+| Surviving mutants | 3 of 30 (lane 1's grant delay bit behind a clock-gate enable, a lost reset of a resampler valid, a Code 39 clock gate held open) and 3 of 20 control mutants (Code 39 candidate tile condition, Code 128 `have_last`, I2of5 delay `advance`) survive, the same six mutations as in release 1.0 (draw numbers 7, 17, 21, 90, 98, 103 since the SRAM gates added sites). The locked block bench catches none of them. Unit benches outside it now catch three (the Code 39 gate held open, the resampler valid's reset, the Code 39 candidate tile) and pass on the other three. Of these, `make mutant-proofs` proves the Code 128, I2of5 and lane fetch mutants equal to the real units at their ports by k-induction, the lane fetch mutant under the rules of the arbiter, the read crossbar and the sequencer. The Code 39 candidate tile mutant does change the decoder's ports when the next tile follows a held beat at once, and is proved equal only with a tile gap that the specification does not give (`doc/spec/decode.rst`, run 19). The equivalence checker's runs on the whole engine against the frozen RTL of release 1.0 (`make mutant-equiv`) gave no answer (run 08), and the sign-off configuration lists none as equivalent. The bars (85% and 70%) are met |
 | SRAM clock taps | a gate taps whole levels of the tree, about 45 ps apart at SS, so a macro lands up to 24 ps after its registers' mean (limit 25 ps) and the late macros take more input hold buffers (132 at each of tile banks 4 and 5 in the base, 254 at the vote SRAM in the narrow revision). A tap through a delay buffer between two levels was not tried |
 | Gated SRAM faults (DR-11) | a gate enable or `ce_in` tied to 1 changes no output of the block, so only the unit bench `tests/unit/sram_gate` catches it, not the locked block bench |
 | Tile link input hold | the base's tightest hold path from `tile_first` at the fast corner keeps +27.4 ps with two hold buffers, where one would have met it, so about 15 ps of setup at the slow corner stays on the input (run 12); setup there is +49.4 ps |
@@ -141,8 +141,9 @@ project's sign-off and is not part of this repository.
 | `make release-signoff` | the same with the sign-off command's release bars, under which nothing may stay open |
 | `make scan-wire` | routed wire of both final layouts by kind of net (scan chains, nets shared by chain and function, scan enable, clocks, the rest) |
 | `make chain-order-probe` | the frozen check on a narrow layout with two flops' scan inputs exchanged, which must fail |
-| `make mutant-proofs` | k-induction proofs that the Code 128 and I2of5 survivors equal the real decoders at their ports, with two controls that must fail (in `make test`) |
+| `make mutant-proofs` | k-induction proofs that the Code 128, I2of5 and lane fetch survivors equal the real units at their ports and the Code 39 tile survivor does so with a tile gap, with their covers, the Code 39 survivor's difference without the gap and the controls that must fail (in `make test`) |
 | `make mutant-equiv` | sequential equivalence from reset of the surviving mutants in `tests/mutants/` with the frozen RTL (`make mutant-equiv-NUMBER` for one) |
+| `make mutant-equiv-rules` | the same for the lane fetch and Code 39 survivors inside wrappers that apply their port rules, and the wrappers without the rules, which must differ |
 | `make model` | the Murphi models (outside CI; needs the Debian package `rumur`) |
 | `make cases` | regenerates the test case sets from the model |
 
