@@ -180,3 +180,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - n/a
      - n/a
      - n/a
+   * - :doc:`19 survivor proofs <2026-12-22-19-survivor-proofs>`
+     - ``a3f4a7b``
+     - mutant proofs only, no layout: draw 7 proved equal at the lane fetch ports by k-induction under the arbiter's, crossbar's and sequencer's rules; draw 90 differs at the Code 39 decoder's ports (48-cycle trace) and is proved only with an unspecified tile gap; the equivalence checker gave no answer on either
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
