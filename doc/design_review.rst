@@ -303,3 +303,81 @@ layout is that of run 16, which the release run (run 17) repeated.
        289.3 ps (SS) and 168.2 ps (FF), by the own clock check.
      - ``make REVISION=fast check-layout``: 295.9 ps (+6.6) at SS and 171.7 ps (+3.5) at FF in run 16, in
        the README and :doc:`integration`. Its bad input is in ``make check-layout-bad``.
+
+Release 2.0 review
+------------------
+
+The plan for release 2.0, the second RTL revision with the GS1-128 mark and all three products built
+from one tree, was reviewed before the specification changed. Five faults were found: three high and two
+medium. The products' layouts are those of run 20, which the release run (run 21) rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-21
+     - A configuration has one ``[frozen]`` table with one start. Pointing the narrow revision's table at
+       release 1.2's pins drops its comparison with the new base, which is the proof that both
+       revisions come from one netlist.
+     - high
+     - The narrow revision's table stays against the new base (ports, logic, pin order). Its pins,
+       supply pins and outline against release 1.2 go to the own pin comparison. The base and the grade
+       use ``[frozen]`` against committed references of release 1.2's base and narrow layouts (die area,
+       rows, SRAMs and pins in ``signoff/reference/``), written by ``scripts/release_reference.py`` from
+       release 1.2's final DEFs and abstracts and marked as generated.
+     - The sign-off ``frozen`` items of all three products (run 21), and ``make compare-release-pins``:
+       each product's DEF pins and outline, the supply pins of its abstract and, for the narrow slot,
+       the east pin file against release 1.2. Its bad input, ``make compare-release-pins-bad``, must
+       name a moved signal pin, a moved ground pin, a moved power strap, two exchanged east pins and a
+       missing DEF.
+   * - DR-22
+     - Three survivor tests cannot exist. The grant delay bit (draw 7) is covered in every cycle by other
+       ``fetch_busy`` terms, the Code 39 tile condition (draw 90) differs only in beats that the vote
+       unit never reads, a bench assertion on a gate enable would reach inside the design, and the bench
+       already has the maximum of twelve runs.
+     - high
+     - Only the resampler's lost reset (draw 17) gets a block-bench case, one-cycle core resets in
+       mid-traffic inside ``core_reset``. Draws 7 and 90 get a proof at their unit's ports where one can
+       be had. The gate held open stays caught by its unit bench.
+     - The release sign-off's ``mutants`` item (run 21), and the survivor list of the README with a
+       test, proof or reason for each: draw 17's case passes on the mutant too (run 18); draw 7 is proved
+       at the lane fetch's ports under the arbiter's rules by k-induction; draw 90 differs at the Code
+       39 decoder's ports when a tile follows a held beat at once and is proved only with a tile gap
+       (run 19).
+   * - DR-23
+     - Release 1.3's commit holds the base limits with a 3% drop and no power goal. A lock that tightens
+       that file fails the lock check of every configuration at that commit, and release 1.0's figures
+       (2.57%, 56.3 mW) would fail the tighter limits outright.
+     - high
+     - The locked limits stay those of release 1.3. The base and narrow configurations carry the 40 mW
+       and 2.0% goals themselves, as releases 1.1 and 1.2 did.
+     - The sign-off ``lock`` item at release 2.0 (run 21), ``signoff lock`` (both locked files
+       unchanged), and the ``goals`` items of ``signoff/bcr_engine.toml`` and
+       ``signoff/bcr_engine_narrow.toml``.
+   * - DR-24
+     - The grade's insertion window was anchored to its own release 1.3 figure. The SoC balances the
+       narrow slot to the narrow revision's 289.3 / 168.2 ps, and a grade tree at 312 ps would lie within
+       20 ps of 295.9 ps but 22.7 ps from the figure that the SoC uses.
+     - medium
+     - The narrow revision and the grade stay within 20 ps of 289.3 / 168.2 ps and the base within
+       20 ps of 300.2 / 174.4 ps, by the own clock check (``scripts/checks.mk``).
+     - ``make check-layout`` of each product: base 289.1 / 168.2 ps (-11.1 / -6.2), narrow 289.0 /
+       168.4 ps (-0.3 / +0.2), grade 275.1 / 170.5 ps (-14.2 / +2.3) at SS / FF (runs 20 and 21), in the
+       README and :doc:`integration`. Its bad input is in ``make check-layout-bad``.
+   * - DR-25
+     - With model, case sets, bench and RTL changed together, a mistake shared by model and RTL passes
+       (the mark not cleared by a second start, or taken from the wrong decoder), and the re-timed
+       workload run holds a throughput figure that nothing independent checks.
+     - medium
+     - The specification first, then the model, case sets and bench from it, without the RTL change and
+       committed before it. The new bench runs on release 1.3's function and passes every run but the
+       checks of the mark. The release 2.0 bench is locked before any later job on speed, power or area.
+     - Run 18 (10 of 12 runs pass at 1.0 ns and at exactly 0.909 ns on release 1.3's RTL, ``fnc1`` and
+       ``core_reset`` fail on the mark only, the bench's diff summarized), and the commit order on main:
+       the specification (``4db7aae``), the fold of release 1.2 (``8c89152``), the model, case sets and
+       bench (``12d4b30`` to ``ffbacd3``), run 18 (``d4f6329``), then the RTL (``35802cb``).

@@ -23,10 +23,13 @@ Release 2.0 opens the RTL once and builds all three products (base and narrow at
    simulator makes, not from the nominal period, so it runs at the exact period of each product, the
    grade's 0.909 ns included, and every design description gives its true period. This closes release
    1.3's listed miss (all 12 runs failed at exactly 0.909 ns).
-#. Survivors (DR-22). The resampler valid's lost reset (draw 17 of release 1.3) gets a core reset in
-   mid-traffic inside an existing bench run. Draws 7 and 90 change nothing at the block's ports by the
-   decode chapter's argument; each gets a proof of equality at its unit's ports where the equivalence
-   checker gives one, and otherwise stays listed with that reason.
+#. Survivors (DR-22). The resampler valid's lost reset (draw 17 of release 1.3) gets one-cycle core
+   resets in mid-traffic inside the ``core_reset`` run, which the real RTL passes and the mutant passes
+   too: the stray sample only ends lane 1's next empty line early (run 18). Draw 7 is proved equal at
+   the lane fetch's ports under the arbiter's, crossbar's and sequencer's rules, by k-induction, since
+   the equivalence checker gave no answer. Draw 90 does change the Code 39 decoder's ports when the next
+   tile follows a held beat at once; it is proved equal only with a tile gap that the specification does
+   not give, and stays caught by its unit bench and listed (run 19).
 
 No other RTL change. The tile link's input path stays as it is.
 

@@ -168,9 +168,22 @@ Clock tree
 ----------
 
 Each clock gets its own tree from its south pin, built from ``BUFx12``, ``BUFx8`` and ``BUFx4`` with a
-``BUFx12`` root and a skew bound of 25 ps. The builder prices clock wires as M5, where the tree mostly
-runs, because the platform's default clock wire has 2.7 times the resistance of M5 and overstates the
-insertion delay. Clock nets are routed on M4 and above.
+``BUFx12`` root. The builder prices clock wires as M5, where the tree mostly runs, because the platform's
+default clock wire has 2.7 times the resistance of M5 and overstates the insertion delay. Clock nets are
+routed on M4 and above.
+
+The SoC balances each slot to a published insertion: the mean ``clk`` arrival at the block's port
+registers, 300.2 ps (SS) and 174.4 ps (FF) for the base slot and 289.3 ps and 168.2 ps for the narrow
+slot, and a product must land within 20 ps of its slot's figures. The builder chooses the tree's depth
+itself, so in release 2.0 the insertion is set explicitly. The tree is built short, and
+``CLOCK_ROOT_PAD`` buffers (``BUFx4``, about 25 ps each at SS and 14 ps at FF) go between the ``clk``
+port and the tree's root, so that every sink moves alike and the skew stays as built. In releases 1.1
+to 1.3 the bound on skew was 25 ps. The builder keeps about 46 ps back for what legalizing and routing
+add, and against a bound of 25 ps that reserve made it balance release 2.0's netlist with two more
+levels, 30 to 44 ps later than the slots allow (run 20). The 1.0 GHz products therefore build an LVT
+tree with a bound of 40 ps, and the base takes no pad and the narrow revision one. At 0.909 ns the
+skew of that tree put hold buffers into the tile link, so the grade keeps the bound of 25 ps with an
+SLVT trunk (``-tree_buf`` and ``-root_buf``), which keeps the tree as short, and takes one pad.
 
 Since release 1.1 each tile bank and edge list is clocked through a clock gate in its wrapper
 (``ICGx4_ASAP7_75t_L``, enabled by the wrapper's registered enable, ``scan_en`` as test enable), which
@@ -184,7 +197,9 @@ of a buffer one or two levels further up, each level a buffer delay earlier. The
 level that puts the macro's clock within 25 ps before and 20 ps after the mean clock arrival of the
 registers that feed and read it, by the placement estimate, because every picosecond that the macro is
 clocked ahead of its input registers is one less of hold to buffer at its inputs, while the inputs'
-setup has most of a cycle. The routed clock pins came 4 to 8 ps later against their registers than that
+setup has most of a cycle. Where no level fits, because a step of the tree is wider than the window,
+the level that comes too early is tried once more through a buffer of its own ahead of the gate
+(``clkbuf_tap_N``), and that is kept if it fits. The routed clock pins came 4 to 8 ps later against their registers than that
 estimate. In run 03 the pins hung straight on a leaf, and each 25 fF pin delayed its leaf by 47.6 ps and
 left 18,860 hold misses.
 
@@ -255,6 +270,15 @@ buffer on the loads that need them rather than in front of all its loads (``flow
 constraints are read again after each repair, and sign-off times them as written. Runs 10 and 12
 give the effect.
 
+Release 2.0 goes further, for all three products (run 20). ``tile_first`` feeds the port register
+``u_tile_rx.input_entry[64]`` directly and the beat counter through one gate, and ``tile_valid`` its
+control logic behind the gate of the core reset. Before hold repair, a port register that shares its data
+net gets a buffer of its own, and the shared nets behind the input buffers of ``tile_first`` and
+``tile_valid`` are held with the port nets, so that hold delay for the port register goes behind that
+buffer only. The stock repair after global routing now keeps the same rules (``flow/route_prepare.tcl``).
+The credit is 16 ps: with 8, the repairs padded the one-gate path into ``link_beat`` for hold that the
+routed extraction read 20 ps better, which cost the narrow revision's tile link all but 6 ps of setup.
+
 Both revisions keep the synthesized logic: timing repair sizes and buffers, and swaps no pins and
 rebuilds no cones of logic (``SKIP_PIN_SWAP`` = 1), so that the narrow revision's logic is the base's.
 
@@ -309,14 +333,14 @@ geometry.
 Fast grade
 ----------
 
-The fast grade of release 1.3 is a third product: release 1.2's function (the frozen RTL with the FNC1
-patches) synthesized anew and closed at 1.1 GHz, with ``clk`` at 0.909 ns in function mode at the slow
-corner (SS, 0.63 V, 100 C). ``hclk`` stays at 2.5 ns, scan shift at 10 ns, and the uncertainties at 30 ps
-(``clk``) and 75 ps (``hclk``) for setup and 8 ps for hold. The RTL does not change. The grade takes the
+The fast grade, added in release 1.3, is a third product: the RTL of the release (release 2.0's since
+that release) synthesized on its own and closed at 1.1 GHz, with ``clk`` at 0.909 ns in function mode at
+the slow corner (SS, 0.63 V, 100 C). ``hclk`` stays at 2.5 ns, scan shift at 10 ns, and the
+uncertainties at 30 ps (``clk``) and 75 ps (``hclk``) for setup and 8 ps for hold. The grade takes the
 narrow revision's place in the SoC, so its die (230.850 x 161.460 um), its macro places and every pin
-keep the narrow revision's shape, layer and place. On the grade's layout the sign-off's outline goal (a
-die of at most 37,274 um2) checks the outline, and the pins are compared with the narrow revision's
-final DEF.
+keep release 1.2's narrow shape, layer and place. On the grade's layout the sign-off's outline goal (a
+die of at most 37,274 um2) checks the outline, and its frozen table and ``make compare-release-pins``
+compare the pins with release 1.2's narrow layout.
 
 The port budgets stay absolute, and the cut of 91 ps comes out of the block's own share. On the tile
 link the localizer drives its beat from an unregistered line-buffer read, which a faster clock does not
