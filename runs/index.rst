@@ -189,3 +189,21 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - n/a
      - n/a
      - n/a
+   * - :doc:`20 products <2026-12-22-20-products>`
+     - ``51ac337``
+     - three products laid out from release 2.0's RTL (flow final report): clock tree LVT at skew 40 (grade SLVT trunk), SRAM tap buffers, link input forks split and held before global-route repair, hold credit 16
+     - +32.9 / +29.1 / +16.3 (flow)
+     - 0
+     - +9.0 / +7.2 / +4.7 FF (flow)
+     - 0
+     - not run
+     - n/a
+   * - :doc:`21 figures <2026-12-22-21-figures>`
+     - ``6f5b4df``
+     - run 20's layouts rebuilt byte for byte; base bench, coverage and mutants passed (survivors 7, 17, 21, 90, 98, 103); narrow and grade figure runs passed and recorded; no whole sign-off and no release run
+     - +36.6 / +38.1 / +17.6 (sign-off)
+     - 0
+     - +6.0 / +4.8 / +6.3 FF (sign-off)
+     - 0
+     - not run
+     - 12,460 / 12,215 / 12,368

@@ -11,17 +11,17 @@ product, grade `fast`: the narrow outline closed at 1.1 GHz from a synthesis of 
 
 ![Routed base revision](doc/images/layout.png)
 
-**Status.** Release 1.3 adds grade `fast`, the narrow revision at 1.1 GHz (`clk` 0.909 ns at SS),
-synthesized anew from release 1.2's RTL with no RTL change, in the narrow outline with every signal and
-supply pin of release 1.2's narrow revision. `make release-signoff` from a clean clone of commit
-`642730f` (run 17, `runs/2026-12-22-17-release.rst`) gave SIGNOFF PASS under the sign-off command's
-release bars for all five configurations, releases 1.1 and 1.2 of both revisions and the grade, with the
-locked limits compared, and all 36 steps of `make signoff` passed in 116 minutes. Releases 1.1 and 1.2
-came out byte for byte as in run 14. The grade gives +18.8 ps of setup at SS and +10.8 ps of hold at FF,
-35.4 mW and a drop of 1.59% (VDD) and 1.09% (VSS); run 16 (`runs/2026-12-21-16-fast-grade.rst`) closed it. The release note (`doc/release.rst`)
-gives why 1.1 GHz and not more, the method by path class and the figures against release 1.2's narrow
-revision, and the integration notes (`doc/integration.rst`) the grade's insertion, drop and SoC share.
-The grade's layout is `doc/images/layout_fast.png`. `signoff/pending` is empty.
+**Status.** Release 2.0 (the GS1-128 mark in header bit 39, release 1.2 folded into the tree, the
+bench timed from the simulator's clock edges) is built and laid out from one tree at `51ac337` and
+later: base and narrow at 1.0 GHz from one netlist, grade `fast` at 0.909 ns from its own synthesis
+(runs 20 and 21, `runs/2026-12-22-21-figures.rst`). **Release 2.0 is not signed off yet**: `make
+release-signoff` in a clean clone has not been run for it, and only parts of the sign-off run were made
+on its layouts (run 21: base bench, coverage and mutants; narrow and grade slack, power, drop, bench,
+placement, routing and goals, all passed, setup +36.6 / +38.1 / +17.6 ps at SS, hold +6.0 / +4.8 / +6.3 ps
+at FF). The table below and the rest of this file still give release 1.3, which is signed off: `make
+release-signoff` from a clean clone of commit `642730f` (run 17, `runs/2026-12-22-17-release.rst`) gave
+SIGNOFF PASS for its five configurations. Releases 1.1 to 1.3 are rebuilt and signed off from a clean
+clone of `642730f`, and release 1.0 from `746ee02`.
 
 Release 1.2 is signed off in both revisions: `make release-signoff` from a clean clone of commit
 `356ef22` (run 14, `runs/2026-12-21-14-release.rst`) gave SIGNOFF PASS for its four configurations.
@@ -73,6 +73,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 | Item | State |
 |---|---|
+| Release 2.0 sign-off | the whole `make release-signoff` of the three products in a clean clone is not run yet; run 21 lists what was run |
 | Locked bench at exactly 0.909 ns (grade fast) | the bench makes its clock at 1 ps resolution, so 0.909 ns runs at 0.910 ns, while it places its stimulus by the nominal period; at exactly 0.909 ns the stimulus drifts onto the clock edge and all 12 runs fail. `fast/design.json` gives 0.910 ns, the period the simulator makes, where all 12 pass; `make fast-bench` keeps the 0.909 ns runs as this listed miss and fails if one of them passes. Static timing is at 0.909 ns. The bench is locked, so the fix (drive points from the measured edge) is not made here |
 | Tile link of grade fast (DR-16) | the plan asked for `u_tile_rx.link_beat` clocked at the port registers' mean and one hold buffer behind the input buffer. In the grade's tree `link_beat` already sits 2.5 ps from the mean (midway between early and late), and the 50 ps that sign-off sees between the budget's reference and the capture is the 5% derate on both clock paths, so no clock buffer was added; a clock one buffer later left the tile link 43 to 71 ps worse, through the hold repair it drew (run 16). Hold is met with no hold buffer at all, by counting the link inputs 16 ps late in repair. Setup there is +18.8 ps at SS, hold +10.8 ps at FF |
 | Repair stage of grade fast | the grade met every limit after routing, so no ECO repair stage on the routed database was run or written for it, and no net was routed twice |
