@@ -31,7 +31,7 @@ bcr_engine_fast,period_ns,0.909
 bcr_engine_fast,power_mw,36.3032
 bcr_engine_fast,setup_slack_ns,0.0176
 bcr_engine_fast,synth_cells,56830
-bcr_engine_fast,timed_endpoints,72574
+bcr_engine_fast,timed_endpoints,72590
 bcr_engine_fast,wire_length_um,391123
 bcr_engine_narrow,bench_lines_per_lane,5
 bcr_engine_narrow,bench_scan_cycles,1973
@@ -48,5 +48,5 @@ bcr_engine_narrow,period_ns,1
 bcr_engine_narrow,power_mw,32.2159
 bcr_engine_narrow,setup_slack_ns,0.03807
 bcr_engine_narrow,synth_cells,56712
-bcr_engine_narrow,timed_endpoints,72574
+bcr_engine_narrow,timed_endpoints,72590
 bcr_engine_narrow,wire_length_um,465696
