@@ -207,3 +207,12 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - 0
      - not run
      - 12,460 / 12,215 / 12,368
+   * - :doc:`22 release <2026-12-22-22-release>`
+     - ``2e12300``
+     - ``make release-signoff`` in a clean clone: SIGNOFF PASS under the release bars for base, narrow and grade fast (30 checks each), 22 of 22 steps in 83 minutes; DEFs of run 20 byte for byte
+     - +36.6 / +38.1 / +17.6 (sign-off)
+     - 0
+     - +6.0 / +4.8 / +6.3 FF (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - 12,460 / 12,215 / 12,368
