@@ -330,7 +330,7 @@ medium. The products' layouts are those of run 20, which the release run (run 21
        use ``[frozen]`` against committed references of release 1.2's base and narrow layouts (die area,
        rows, SRAMs and pins in ``signoff/reference/``), written by ``scripts/release_reference.py`` from
        release 1.2's final DEFs and abstracts and marked as generated.
-     - The sign-off ``frozen`` items of all three products (run 21), and ``make compare-release-pins``:
+     - The sign-off ``frozen`` items of all three products (release run 22), and ``make compare-release-pins``:
        each product's DEF pins and outline, the supply pins of its abstract and, for the narrow slot,
        the east pin file against release 1.2. Its bad input, ``make compare-release-pins-bad``, must
        name a moved signal pin, a moved ground pin, a moved power strap, two exchanged east pins and a
@@ -344,7 +344,7 @@ medium. The products' layouts are those of run 20, which the release run (run 21
      - Only the resampler's lost reset (draw 17) gets a block-bench case, one-cycle core resets in
        mid-traffic inside ``core_reset``. Draws 7 and 90 get a proof at their unit's ports where one can
        be had. The gate held open stays caught by its unit bench.
-     - The release sign-off's ``mutants`` item (run 21), and the survivor list of the README with a
+     - The release sign-off's ``mutants`` item (run 22; run 21 for the base's first draw), and the survivor list of the README with a
        test, proof or reason for each: draw 17's case passes on the mutant too (run 18); draw 7 is proved
        at the lane fetch's ports under the arbiter's rules by k-induction; draw 90 differs at the Code
        39 decoder's ports when a tile follows a held beat at once and is proved only with a tile gap
@@ -356,7 +356,7 @@ medium. The products' layouts are those of run 20, which the release run (run 21
      - high
      - The locked limits stay those of release 1.3. The base and narrow configurations carry the 40 mW
        and 2.0% goals themselves, as releases 1.1 and 1.2 did.
-     - The sign-off ``lock`` item at release 2.0 (run 21), ``signoff lock`` (both locked files
+     - The sign-off ``lock`` item at release 2.0 (run 22), ``signoff lock`` (both locked files
        unchanged), and the ``goals`` items of ``signoff/bcr_engine.toml`` and
        ``signoff/bcr_engine_narrow.toml``.
    * - DR-24
@@ -367,7 +367,7 @@ medium. The products' layouts are those of run 20, which the release run (run 21
      - The narrow revision and the grade stay within 20 ps of 289.3 / 168.2 ps and the base within
        20 ps of 300.2 / 174.4 ps, by the own clock check (``scripts/checks.mk``).
      - ``make check-layout`` of each product: base 289.1 / 168.2 ps (-11.1 / -6.2), narrow 289.0 /
-       168.4 ps (-0.3 / +0.2), grade 275.1 / 170.5 ps (-14.2 / +2.3) at SS / FF (runs 20 and 21), in the
+       168.4 ps (-0.3 / +0.2), grade 275.1 / 170.5 ps (-14.2 / +2.3) at SS / FF (runs 20 and 22), in the
        README and :doc:`integration`. Its bad input is in ``make check-layout-bad``.
    * - DR-25
      - With model, case sets, bench and RTL changed together, a mistake shared by model and RTL passes

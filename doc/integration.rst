@@ -61,29 +61,34 @@ two-flop synchronizer with held data, so the SoC needs no relation between the t
 other ports) count from the mean arrival of the clock at the block's port registers. The SoC's clock
 tree must therefore clock the localizer's, the result consumer's and the AHB master's registers at the
 block's clock pin plus the insertion delay below, within its own skew budget. The port registers of each
-interface lie within 12 ps of that mean in both revisions.
+interface lie within 17 ps of that mean in every product, by the own clock check.
 
-Release 1.1 changes these figures: its tree is built for a new netlist, so the SoC's balance of the
-block's clock pin must follow the table of the release it takes.
+Each release builds its own tree, so the SoC's balance of the block's clock pin follows the table of the
+release it takes. Release 2.0 keeps each slot's balance: its ``clk`` port registers lie within 20 ps of
+the figures that the SoC uses for the slot, 300.2 / 174.4 ps (base) and 289.3 / 168.2 ps (the narrow
+slot, which the narrow product and the grade share), at the slow and the fast corner.
 
 ========  ======  =================  ===================  ==================  ==================
-Revision  Corner  ``clk`` port regs  ``clk`` all regs     ``hclk`` port regs  ``hclk`` all regs
+Product   Corner  ``clk`` port regs  ``clk`` all regs     ``hclk`` port regs  ``hclk`` all regs
 ========  ======  =================  ===================  ==================  ==================
-base      slow    300.1 ps           300.1 ps, skew 33.8  124.9 ps            124.9 ps, skew 3.4
-base      fast    174.4 ps           172.8 ps, skew 22.6  72.6 ps             72.7 ps, skew 3.9
-narrow    slow    289.3 ps           288.5 ps, skew 24.6  117.9 ps            117.9 ps, skew 4.8
-narrow    fast    168.2 ps           166.3 ps, skew 16.9  68.4 ps             68.5 ps, skew 4.1
-fast      slow    295.9 ps           295.4 ps, skew 28.0  118.6 ps            118.6 ps, skew 4.1
-fast      fast    171.7 ps           170.1 ps, skew 19.0  68.7 ps             68.8 ps, skew 4.3
+base      slow    289.1 ps           288.2 ps, skew 29.6  127.5 ps            127.3 ps, skew 13.0
+base      fast    168.2 ps           165.9 ps, skew 19.5  73.8 ps             73.8 ps, skew 6.0
+narrow    slow    289.0 ps           295.4 ps, skew 32.4  124.3 ps            123.8 ps, skew 16.2
+narrow    fast    168.4 ps           171.1 ps, skew 20.7  71.8 ps             71.5 ps, skew 9.1
+fast      slow    275.1 ps           276.6 ps, skew 28.2  106.6 ps            106.4 ps, skew 4.4
+fast      fast    170.5 ps           168.3 ps, skew 19.0  65.5 ps             65.4 ps, skew 5.2
 ========  ======  =================  ===================  ==================  ==================
+
+Against the slot's figures, the ``clk`` port registers of release 2.0 land -11.1 / -6.2 ps (base),
+-0.3 / +0.2 ps (narrow) and -14.2 / +2.3 ps (grade) at the slow / fast corner. ``hclk`` has no window;
+its port registers moved by +2.6 ps (base), +6.4 ps (narrow) and -12.0 ps (grade) at the slow corner
+against releases 1.1 to 1.3 (124.9, 117.9 and 118.6 ps).
 
 The figures are mean arrivals after the clock pin, from ``make check-layout`` on the final layouts of
-release 1.1 (run 12) and of grade fast (run 16). Release 1.0's were 283.3 ps (base) and 290.2 ps (narrow) at the ``clk`` port
-registers at the slow corner (run 07, which its release layouts repeat exactly). Release 1.2 keeps
-release 1.1's clock tree: on its ECO layouts the same check gives the same figures within 0.1 ps (base
-``clk`` port registers 300.2 ps, skew 33.8 ps; narrow 289.3 ps, skew 24.7 ps at the slow corner; the fast
-corner's figures are the table's), so the SoC's balance does not change between the two. The SDCs of the
-hand-off refer each budget to a register near that mean, and the timing models carry the same delays.
+the release run (run 22). Releases 1.1 to 1.3 gave 300.1 / 174.4 ps (base), 289.3 / 168.2 ps (narrow)
+and 295.9 / 171.7 ps (grade) at the ``clk`` port registers (runs 12 and 16); release 1.0 gave 283.3 ps
+(base) and 290.2 ps (narrow) at the slow corner (run 07). The SDCs of the hand-off refer each budget to
+a register near that mean, and the timing models carry the same delays.
 
 ``rst_n`` may be asserted at any time. The block synchronizes both its assertion and its release, so the
 localizer and the result consumer see ``tile_ready`` and ``res_valid`` fall at a ``clk`` edge, never in
@@ -128,31 +133,31 @@ Release  Revision  Workload power  Block drop     SoC share, VDD  SoC share, VSS
 1.2      base      32.5 mW         1.49% / 1.01%  1.51%           1.99%
 1.2      narrow    32.7 mW         1.55% / 1.12%  1.45%           1.88%
 1.3      fast      35.4 mW         1.59% / 1.09%  1.41%           1.91%
+2.0      base      32.3 mW         1.47% / 1.04%  1.53%           1.96%
+2.0      narrow    32.2 mW         1.55% / 1.08%  1.45%           1.92%
+2.0      fast      36.3 mW         1.72% / 1.30%  1.28%           1.70%
 =======  ========  ==============  =============  ==============  ==============
 
-Both revisions sit on the same bump sites, so with release 1.1 or 1.2 the SoC's grid may drop at most
-1.45% of the supply on VDD and 1.88% on VSS up to the bumps, against 0.40% and 1.11% with release 1.0.
-The figures are the sign-off command's static analysis in runs 07 (release 1.0), 12 (release 1.1) and 14
-(release 1.2, where release 1.1 gave run 12's figures again). The ECO of release 1.2 moves neither
-figure at the analysis' resolution. A bump
-map with other sites or a wider pitch needs a new analysis of the block.
+All products sit on the same bump sites. With release 2.0 the SoC's grid may drop at most
+1.45% of the supply on VDD and 1.92% on VSS with the narrow product, 1.53% and 1.96% with
+the base, and 1.28% and 1.70% with the grade, up to the bumps. The figures are the sign-off command's static analysis in runs 07
+(release 1.0), 12 (release 1.1), 14 (release 1.2), 16 (release 1.3) and 22 (release 2.0). A bump map
+with other sites or a wider pitch needs a new analysis of the block.
 
 The SRAM power in the analysis is an estimate on abstract models: 1.5 mW for each tile bank and 1.0 mW for
-each other macro, 15 mW of release 1.1's 32.5 mW, on top of what the SRAM Liberty gives.
+each other macro at 1.0 GHz (15 mW), and 1.65 and 1.1 mW at the grade's 1.1 GHz (16.5 mW), on top of
+what the SRAM Liberty gives.
 
 Spare cells
 -----------
 
-Release 1.1 carries 144 groups of spare cells for metal-only changes, the same in both revisions, fixed
-on a grid over the core clear of the macros (``flow/spares.tcl``). Each group is ``spare_N_tie``
-(``TIELOx1``, its output on net ``spare_N_low``) and eight gates whose inputs that net holds at 0 and
-whose outputs are open: ``spare_N_INVx4``, ``spare_N_INVx2``, ``spare_N_NAND2x2``, ``spare_N_NOR2x2``,
-``spare_N_AOI22x1``, ``spare_N_OAI22x1``, ``spare_N_AO22x2`` and ``spare_N_BUFx4``, all of the L threshold
-and marked dont_touch. There is no spare flip-flop.
-
-Release 1.2 uses 46 of the 1,152 spare gates in each revision, 23 for each Code 128 decoder, in six
-groups per decoder in the base and seven or eight in the narrow revision (:doc:`release` lists them).
-Those gates are wired and no longer free; every other spare cell stays as release 1.1 placed it.
+Every product carries 144 groups of spare cells for metal-only changes on the same grid over the
+core, clear of the macros (``flow/spares.tcl``). Each group is ``spare_N_tie`` (``TIELOx1``, its output on
+net ``spare_N_low``) and eight gates whose inputs that net holds at 0 and whose outputs are open:
+``spare_N_INVx4``, ``spare_N_INVx2``, ``spare_N_NAND2x2``, ``spare_N_NOR2x2``, ``spare_N_AOI22x1``,
+``spare_N_OAI22x1``, ``spare_N_AO22x2`` and ``spare_N_BUFx4``, all of the L threshold and marked
+dont_touch. There is no spare flip-flop. Release 1.2's ECO used 46 of them in each revision; release
+2.0 lays every product out anew, so all 1,152 spare gates of each are free again.
 
 Code 128 strings
 ----------------
@@ -185,45 +190,40 @@ at the ports or registers changes.
 Grade fast
 ----------
 
-Release 1.3 adds a third product for the SoC stepping that gives the east strip to the neighbour and runs
-its core clock at 1.1 GHz: grade ``fast``, the narrow revision closed at a ``clk`` period of 0.909 ns
-(``make REVISION=fast layout``). It has release 1.2's function and is synthesized anew from the same RTL,
-so its cells, clock tree and wiring are its own. It takes the narrow revision's place in the floorplan:
+Grade ``fast`` is the product for the SoC stepping that gives the east strip to the neighbour and runs
+its core clock at 1.1 GHz: the narrow outline closed at a ``clk`` period of 0.909 ns (``make
+REVISION=fast layout``). It has the function of the base and narrow products and is synthesized from the
+same RTL at its own period, so its cells, clock tree and wiring are its own. It takes the narrow slot:
 the outline, every signal and supply pin (position, layer and shape) and the east pin file are release
 1.2's narrow ones, so the floorplan, the bump sites and the neighbour's pin file stay as they are
-(``make compare-fast-pins``). ``hclk``, scan shift and every port budget are unchanged; the budgets stay
-absolute, so the localizer keeps its 650 ps.
+(``make compare-release-pins``). ``hclk``, scan shift and every port budget are unchanged; the budgets
+stay absolute, so the localizer keeps its 650 ps.
 
 Its clock insertion, drop and power are its own, and the SoC must time and analyse the grade from its own
-views. The tree lands the ``clk`` port registers 6.6 ps later than the narrow revision's at the slow corner
-and 3.5 ps later at the fast one (the table above), within the 20 ps that the SoC's balance of the narrow
-block allows. The grade draws 35.4 mW on the workload (goal 44 mW at 1.1 GHz) and drops 1.59% on VDD and
-1.09% on VSS, so on the same bump sites the SoC's grid may drop 1.41% on VDD and 1.91% on VSS, slightly
-less on VDD than with the narrow revision (table above). The block's limit for the grade is 2.0% per rail,
-which leaves the SoC at least 1.0%. The analysis adds 1.65 mW for each tile bank and 1.1 mW for each other
-macro, the narrow revision's estimates scaled to the clock. The figures are from run 16, which the
-release run (run 17, commit ``642730f``) repeated.
-
-The grade's hand-off is ``RELEASE=1.3`` of ``REVISION=fast``: ``make REVISION=fast RELEASE=1.3 handoff
-check-views`` writes ``build/handoff/fast/1.3/bcr_engine_fast_1.3.*``, tagged ``bcr_engine fast release
-1.3``, with the constraints and timing models at 0.909 ns, which the check requires.
+views. The tree lands the ``clk`` port registers 14.2 ps earlier than the slot's 289.3 ps at the slow
+corner and 2.3 ps later than its 168.2 ps at the fast one (the table above), within the 20 ps that the
+SoC's balance of the narrow slot allows. The grade draws 36.3 mW on the workload (goal 44 mW at 1.1 GHz)
+and drops 1.72% on VDD and 1.30% on VSS, so on the same bump sites the SoC's grid may drop 1.28% on VDD
+and 1.70% on VSS, less than with the narrow product (table above). The figures are from the release run
+(run 22, commit ``2e12300``). The block's drop limit for the grade is 2.0% per rail, which leaves the SoC at
+least 1.0%.
 
 Hand-off views
 --------------
 
-``make REVISION=base handoff`` (or ``narrow``) collects the views of a revision in
-``build/handoff/REVISION/RELEASE/``, and ``make check-views`` checks them. Every file is named for the
-revision and the release, which the make variable ``RELEASE`` sets (1.2 by default), so the base views
-of release 1.2 are ``bcr_engine_base_1.2.*``. Release 1.2's views come from the ECO layout of the
-revision (``build/orfs/results/asap7/bcr_engine/REVISION_eco/``), and ``RELEASE=1.1`` writes release
-1.1's from the release 1.1 layout, which the frozen tree still builds. Release 1.2 is current. Each view
-carries the same words, ``bcr_engine base release 1.2``, in its
-header as well: in the first comment line of the LEF, the SDCs and the east pin list, in a ``//`` line on
-top of the netlist and the SPEF, in the ``comment`` attribute of each Liberty library, and as the GDS
-library name. The cell is ``bcr_engine`` in every view, whatever the revision.
+``make REVISION=base handoff`` (or ``narrow`` or ``fast``) collects the views of a product in
+``build/handoff/REVISION/RELEASE/`` from its final layout, and ``make check-views`` checks them. Every
+file is named for the product and the release, which the make variable ``RELEASE`` sets (2.0 for this
+tree), so the base views of release 2.0 are ``bcr_engine_base_2.0.*``. Each view carries the same words,
+``bcr_engine base release 2.0``, in its header as well: in the first comment line of the LEF, the SDCs
+and the east pin list, in a ``//`` line on top of the netlist and the SPEF, in the ``comment`` attribute
+of each Liberty library, and as the GDS library name. The cell is ``bcr_engine`` in every view, whatever
+the product. The grade's constraints and timing models are at 0.909 ns, which its check requires.
+``make release-signoff`` builds and checks the views of all three products as release 2.0. Views of
+earlier releases come from the commits that released them (README).
 
 In the table, ``NAME`` stands for ``bcr_engine_REVISION_RELEASE``. Each file is its own make target (for
-example ``make build/handoff/base/1.2/bcr_engine_base_1.2.lef``), built by the script named in the table, all
+example ``make build/handoff/base/2.0/bcr_engine_base_2.0.lef``), built by the script named in the table, all
 of which are in ``flow/``.
 
 ============  ==========================  ==========================  =====================================================
