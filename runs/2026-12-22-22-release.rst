@@ -221,9 +221,11 @@ decoder's ports (``make mutant-proofs``, part of ``make test``) stands as before
 mutants equivalent (draws 18 and 25) and caught 27 of 30. The three runs' tables of mutants
 (number, draw, verdict) are identical.
 
-Not run
--------
+CI, and what was not run
+------------------------
 
-The CI suite was not part of this run. ``runs/signoff.csv`` was not rewritten: the release run's
-figures equal its rows (the ``record`` check passed in all three runs). Release 1.x was not rebuilt
-here; run 17 rebuilt it from ``642730f``.
+The CI suite was not part of the release run; ``.ci/run`` ran afterwards in a fresh clone of
+``8fd0655``, with ``env -i`` and an empty HOME, and passed its 21 steps in 17 minutes (1,028 s).
+``runs/signoff.csv`` was not rewritten: the release run's figures equal its rows
+(the ``record`` check passed in all three runs). Release 1.x was not rebuilt here; run 17 rebuilt it
+from ``642730f``.

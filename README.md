@@ -110,7 +110,7 @@ the own scripts in `scripts/` cover only what it does not measure.
 | `make compare-pins` | north and south pins of base and narrow identical, east order kept |
 | `make compare-release-pins` | every signal pin, the LEF's supply pins and the east pin file of each product against release 1.2's (`signoff/reference/`) |
 | `make handoff check-views` | the views of `REVISION` for release `RELEASE` (2.0 for this tree): GDS, LEF, netlist, SPEF, the SDC of each mode, a timing model per mode and corner, and the east pin order, in `build/handoff/REVISION/RELEASE/`, and their check (`doc/integration.rst`) |
-| `make fast-bench` | the bench at the grade's exact period of 0.909 ns (must pass) |
+| `make fast-bench` | the block bench at the grade's exact period of 0.909 ns and at 1.0 ns (every run must pass) |
 | `make scan-sim`, `make layout-reset-x` | scan shift through every chain, and the four-state run from reset, on a final netlist |
 | `make mutant-proofs` | the k-induction proofs of the surviving mutants, with their covers and the controls that must fail |
 | `make mutant-equiv` | sequential equivalence from reset of the surviving mutants with the RTL (gave no answer, run 08) |
