@@ -69,7 +69,7 @@ The unpaired registers are the locator's remainder registers of every lane and r
 reads (``u_ahb_regs.phase_strobe``, for example), a weakness of every engine job. For 98 the reason is
 known: a start clears both ``have_last`` and ``length``, and ``length`` only grows once ``have_last`` is 1,
 so ``length != 0`` already implies ``have_last``. The checker would need that invariant and does not find
-it by itself (``eqcheck open`` asks for more relation lines), and no form of hint line that it accepts
+it by itself (its open result asks for more relation lines), and no form of hint line that it accepts
 was found. For 90 a directed case was built (the second direction's line 14 read last while the vote held
 on a stopped result stream) and did not catch the mutant, because the edge store leaves 16 cycles between
 tiles and the line-end beat comes 6 cycles after the last element. The case was dropped again.

@@ -10,7 +10,7 @@ enables a bank in 11 to 12% of its cycles and an edge list in 10%. The RTL is fr
 revision passed every check but its utilization goal, which run 11 takes up.
 
 Synthesis gives 56,174 cells (56,706 in release 1.0) with the same 16,924 registers and ten
-``ICGx4_ASAP7_75t_L``. The bench's eleven runs passed on the new RTL in Poppy before the layout, and
+``ICGx4_ASAP7_75t_L``. The bench's eleven runs passed on the new RTL in the project simulator before the layout, and
 ``make equivalence`` proved the placed netlist equal to the RTL (exit 0).
 
 SRAM clocks
