@@ -180,8 +180,8 @@ def code128_char(win):
 
 
 def code128_interpret(value, code_set, shift, first=False):
-    """Returns (characters, new code set, new shift) for a data value. first: the value right after the
-    start character."""
+    """Returns (characters, new code set, new shift) for a data value, with characters None for FNC4,
+    which ends the reading. first: the value right after the start character."""
     if value == 102:
         return ('' if first else GS), code_set, False
     current = code_set
@@ -203,6 +203,8 @@ def code128_interpret(value, code_set, shift, first=False):
         return '', 1, False
     if value == 101 and current == 1:
         return '', 0, False
+    if value in (100, 101):
+        return None, code_set, False
     return '', code_set, False
 
 
@@ -234,6 +236,9 @@ def decode_code128(elements, enable):
             if last is not None:
                 check = (check + count * last) % 103
                 chars, code_set, shift = code128_interpret(last, code_set, shift, first=count == 1)
+                if chars is None:
+                    active = False
+                    continue
                 if count == 1:
                     gs1 = int(last == 102)
                 if len(text) + len(chars) > MAX_CHARS:

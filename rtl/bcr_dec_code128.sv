@@ -4,7 +4,7 @@
 // shift, characters) only when the next one arrives, so the check character is never taken as data, and
 // its weighted mod-103 sum runs in a small pipeline beside the state machine. An FNC1 after the first
 // value is reported as GS (0x1d), so that GS1-128 element strings can be split.
-// A leading FNC1 marks the candidate as GS1-128 (cand_gs1).
+// A leading FNC1 marks the candidate as GS1-128 (cand_gs1), and an FNC4 ends the candidate.
 module bcr_dec_code128 (
   input  logic         clk,
   input  logic         rst,
@@ -546,6 +546,10 @@ module bcr_dec_code128 (
                 code_set_next = 2'd1;
               end else if ((last_value == 7'd101) & (current == 2'd1)) begin
                 code_set_next = 2'd0;
+              end else if ((last_value == 7'd100) | (last_value == 7'd101)) begin
+                // FNC4 moves characters into the upper half of ISO/IEC 8859-1, which a 7-bit result
+                // can't carry, so the candidate is dropped as an over-long one is
+                active_next = 1'b0;
               end
 
               // FNC1 as the first value gives no character and marks a GS1-128 symbol

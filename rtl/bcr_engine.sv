@@ -147,7 +147,7 @@ module bcr_engine
     .tile_pitch   (tile_pitch),
     .accept_enable(accept_enable),
     .link_enable  (core_configured & config_enable & register_enable),
-    .start_enable (core_configured & !config_waiting & !config_changing & config_enable),
+    .start_enable (core_configured & !config_waiting & !config_changing),
     .tile_open    (tile_open),
     .store_write  (store_write),
     .store_bank   (store_bank),

@@ -1,6 +1,7 @@
 // Result transmitter: takes one result at a time into its packet buffer and sends it as a header beat and
 // one beat per eight characters, every output straight from a flip-flop. res_valid clears on the early
-// reset, one cycle before the rest of the core, so no beat changes hands at the edge where the core resets.
+// reset, one cycle before the rest of the core, and stays clear through the core's reset, so no beat
+// changes hands at the edge where the core resets and none is offered from a buffer that is resetting.
 module bcr_result_tx (
   input  logic         clk,
   input  logic         rst,
@@ -63,7 +64,7 @@ module bcr_result_tx (
 
   // Output registers
   always_ff @(posedge clk) begin
-    if (rst_early) begin
+    if (rst_early | rst) begin
       res_valid <= 1'b0;
     end else if (output_free) begin
       res_valid <= buffer_full;

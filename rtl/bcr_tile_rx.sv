@@ -2,7 +2,8 @@
 // cycle later, through a two-entry skid buffer that lets tile_ready come straight from a flip-flop.
 // At a tile boundary the link takes beats only while the sequencer frees the store (accept_enable)
 // and the configuration enables the engine (link_enable), and beat 0 is written only once no newer
-// configuration waits (start_enable). The link's own beat count drops tile_ready right after a tile's
+// configuration waits (start_enable). A RESTART under a waiting configuration closes the partial tile
+// and its beat 0 waits as at a boundary. The link's own beat count drops tile_ready right after a tile's
 // last beat. Protocol errors are counted here: RESTART (tile_first inside a tile) and NOFIRST (a beat
 // where beat 0 is expected).
 module bcr_tile_rx
@@ -147,8 +148,8 @@ module bcr_tile_rx
   assign head_first = head_entry[64];
 
   // consumer decisions
-  assign take_first = head_valid & head_first & (open | start_allowed);
-  assign restart = take_first & open;
+  assign take_first = head_valid & head_first & start_allowed;
+  assign restart = head_valid & head_first & open;
   assign write_beat = take_first | (head_valid & !head_first & open);
   assign drop_beat = head_valid & !head_first & !open;
   assign pop = write_beat | drop_beat;
@@ -193,6 +194,8 @@ module bcr_tile_rx
     end else if (take_first) begin
       beat <= BEAT_W'(1);
       open <= 1'b1;
+    end else if (restart) begin
+      open <= 1'b0;
     end else if (write_beat) begin
       beat <= beat + BEAT_W'(1);
       open <= !last_write;

@@ -208,3 +208,25 @@ def test_rendered_ean13(angle, seed):
     read = [k for k, line in enumerate(lines) if expected in line['candidates']]
     assert len(read) >= 6
     assert all(len(line['candidates']) <= 1 for line in lines)
+
+
+@pytest.mark.parametrize('values', [
+    [104, 100, 58],           # START B, FNC4, 'Z'
+    [103, 101, 49],           # START A, FNC4, 'Q'
+    [104, 33, 98, 101, 49],   # FNC4 of set A after SHIFT in set B
+    [103, 33, 98, 100, 58],   # FNC4 of set B after SHIFT in set A
+    [104, 58, 100],           # FNC4 as the last data value
+])
+def test_code128_fnc4_not_read(values):
+    assert code128_read(values) == []
+
+
+@pytest.mark.parametrize('check', [100, 101])
+def test_code128_check_value_of_fnc4(check):
+    # The check character is never interpreted, so a check value of 100 or 101 reads
+    for second in range(95):
+        values = [104, 33, second]
+        if symbols.code128_check(values) == check:
+            break
+    assert symbols.code128_check(values) == check
+    assert code128_read(values) == ['A' + chr(second + 32)]
