@@ -205,7 +205,9 @@ The engine counts two protocol errors in ``ERROR_COUNT`` and flags them in ``IRQ
      - Outcome
    * - RESTART
      - A beat with ``tile_first = 1`` while a tile is partly received
-     - The partial tile is dropped and this beat is beat 0 of a new tile, with its header
+     - The partial tile is dropped and this beat is beat 0 of a new tile, with its header, also while
+       ``CTRL.enable`` is 0, since the link is inside a tile. During a configuration change the beat
+       waits, with the link paused, until the configuration applies, as a beat 0 at a boundary does
    * - NOFIRST
      - A beat with ``tile_first = 0`` while beat 0 is expected
      - The beat is taken and dropped
@@ -219,7 +221,9 @@ Result stream
 
 Each result is one packet: a header beat with ``res_first = 1``, then ``ceil(length / 8)`` character
 beats. ``res_last`` is 1 on the final beat. A beat moves at a rising edge of ``clk`` where ``res_valid``
-and ``res_ready`` are both 1, and the consumer may hold ``res_ready`` low for any time.
+and ``res_ready`` are both 1, and the consumer may hold ``res_ready`` low for any time. Once ``res_valid`` is
+1, it and ``res_first``, ``res_last`` and ``res_data`` stay unchanged until the beat moves, unless
+``rst_n`` cuts the packet.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -284,7 +288,8 @@ The registers are 32-bit words at byte offsets within the engine's 4 KB block, o
 transfer takes zero wait states: a write lands at the end of its data phase, and a read returns the
 register's value at the start of its data phase, so a read right after a write to the same register
 returns the written value. Byte and halfword writes change only their byte lanes. Reads of other offsets
-return 0, and writes to them and to read-only registers are ignored.
+return 0, and writes to them and to read-only registers are ignored. Bits outside the listed fields read
+0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +330,8 @@ return 0, and writes to them and to read-only registers are ignored.
      - ``RESULT_COUNT``
      - RO
      - 0
-     - [15:0] packets handed to the result stream, saturating
+     - [15:0] results handed to the result transmitter (one more than the headers sent while a result
+       waits there), saturating
    * - 0x018
      - ``ERROR_COUNT``
      - RO
@@ -335,13 +341,14 @@ return 0, and writes to them and to read-only registers are ignored.
      - ``OVERFLOW_COUNT``
      - RO
      - 0
-     - [15:0] scanlines whose elements did not fit their edge-list region. [31:16] candidates dropped on a
-       full vote table. Both saturating
+     - [15:0] scanlines cut short by the record budget. [31:16] candidates dropped on a full vote table.
+       Both saturating
    * - 0x020
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] a result was sent. [1] a protocol error. [2] an overflow (either half of ``OVERFLOW_COUNT``)
+     - [0] a result was handed to the result transmitter. [1] a protocol error. [2] an overflow (either
+       half of ``OVERFLOW_COUNT``)
    * - 0x024
      - ``ID``
      - RO
@@ -349,8 +356,8 @@ return 0, and writes to them and to read-only registers are ignored.
      -
 
 The counters live in the core, are cleared by ``rst_n`` and reach the register file as snapshots, one
-about every 25 ns (24 ns in the fast grade). A counter read therefore lags the core by up to about 50 ns
-in either grade. While the core is in reset, ``STATUS`` reads 0x1 and the counters read 0.
+about every 25 ns (24 ns in the fast grade). A counter read therefore lags the core by at most 40.5 ns
+(39.8 ns in the fast grade). While the core is in reset, ``STATUS`` reads 0x1 and the counters read 0.
 
 Interrupt
 ~~~~~~~~~
@@ -375,7 +382,8 @@ the new configuration has arrived and been applied, which happens once the engin
 beat 0 is taken on the link 4 ns or more after a configuration write therefore runs under the written
 values in either grade, and so does every tile started after a read returns them. A write that clears
 ``CTRL.enable`` also stops the link at the next tile boundary within the same four cycles, never inside a
-tile.
+tile. A beat 0 that the link took before it closed still starts its tile, which is received and decoded,
+and the link stays closed after it.
 
 While a configuration is stale the link still takes beats at a tile boundary, so a stream of NOFIRST
 beats keeps its full rate, and a beat 0 taken then waits in the receiver with the link paused until
@@ -403,18 +411,23 @@ The two resets are independent. Each clears its own domain and leaves the other 
      - Register values and pending interrupt flags
    * - During
      - ``STATUS`` reads 0x1 and the counters read 0. Register writes are taken as usual
-     - The core goes on with the configuration it has
+     - Tiles that have started finish under the configuration they have. Beat 0 of the next tile may
+       be taken and waits, with the link paused, until the register reset values have been applied
+       after the release
    * - After release
      - The core leaves reset at the fourth ``clk`` edge after ``rst_n`` rises, then asks for the
-       configuration. ``tile_ready`` rises once it has arrived, about 15 ns later in either grade, since
-       most of that time is ``hclk`` cycles. Tile tags restart at 0
+       configuration. ``tile_ready`` rises once it has arrived, at most 34.0 ns after ``rst_n`` rises
+       (32.7 ns in the fast grade). Tile tags restart at 0
      - The registers hold their reset values, and the register file sends that configuration to the
-       core, which applies it at the next tile boundary
+       core, which applies it at the next tile boundary. ``STATUS`` and the counters read 0 until the
+       first status snapshot after the release, at most 28.0 ns later (27.3 ns in the fast grade)
    * - First cycle after
      - The localizer may offer a beat, which waits for ``tile_ready``
      - A transfer whose address phase is the first ``hclk`` cycle after release is served
 
-With both resets asserted together the engine comes up with the register reset values. Note that a
+With both resets asserted together the engine comes up with the register reset values. Released
+together, ``tile_ready`` rises at most 29.5 ns after ``hresetn`` rises (28.9 ns in the fast grade), and
+where ``rst_n`` rises later, within the time given for ``rst_n`` alone. Note that a
 ``hresetn`` that cuts a configuration transfer cannot give the core a mix of two configurations: the
 transfer's data is held and never reset, so the core takes either the old values or the register reset
 values.

@@ -50,8 +50,10 @@ Resets
 
 ``rst_n`` is synchronized in ``bcr_reset_sync`` by two flip-flops on assertion and release. Their output is
 ``rst_early``, and ``rst`` is ``rst_early`` one cycle later. ``tile_ready`` and ``res_valid`` clear on
-``rst_early``, everything else on ``rst``, so the two link outputs are already 0 in the cycle before the
-core resets. Counting from the ``clk`` edge that first samples ``rst_n`` low, ``rst_early`` is 1 after the
+``rst_early`` or ``rst``, everything else on ``rst``, so the two link outputs are already 0 in the cycle
+before the core resets and stay 0 through the cycle in which it resets. Clearing them on ``rst_early``
+alone is not enough, because a one-cycle ``rst_n`` pulse gives one cycle of each, and an output would
+reload from a buffer in the edge that resets it. Counting from the ``clk`` edge that first samples ``rst_n`` low, ``rst_early`` is 1 after the
 second edge, the link outputs fall at the third and the core resets at the fourth.
 
 ``hresetn`` is released synchronously by the SoC and used without a synchronizer as the synchronous reset
@@ -81,10 +83,18 @@ The receiver writes a beat one cycle after it arrives, at the bank and address t
 ``bank_address_of`` give for its row and word. Two conditions govern a tile boundary. The link takes
 beats there only while the sequencer's ``accept_enable`` is 1 and ``link_enable`` holds (the core is
 configured and ``CTRL.enable`` is 1 both in the applied configuration and in the synchronized register
-copy). Beat 0 is written only while ``start_enable`` also holds, which adds that no configuration is
-stale or waiting. A beat 0 taken during a configuration change therefore waits at the head of the skid
-buffer, the following beats fill it, and ``tile_ready`` falls, while NOFIRST beats at a boundary keep
-flowing at full rate because they are dropped as they arrive.
+copy). Beat 0 is written only while ``accept_enable`` and ``start_enable`` hold, and ``start_enable`` is
+that the core is configured and no configuration is stale or waiting. A beat 0 taken during a
+configuration change therefore waits at the head of the skid buffer, the following beats fill it, and
+``tile_ready`` falls, while NOFIRST beats at a boundary keep flowing at full rate because they are
+dropped as they arrive. ``start_enable`` leaves ``CTRL.enable`` out, because ``link_enable`` already
+keeps the link from taking a new beat 0, and a beat 0 that the link has taken must start its tile even
+when the configuration that applies meanwhile clears the enable.
+
+A RESTART that finds ``start_enable`` high starts its tile at once. One that finds it low closes the
+partial tile, counts the protocol error and leaves the beat at the head of the skid buffer, where it
+waits as at a boundary. The partial tile no longer holds the receiver open, so the waiting configuration
+applies once the engine is empty, and the new tile runs under it.
 
 To keep ``tile_ready`` low already in the cycle after a tile's last beat, the receiver follows the link's
 own beat count from the port, and its last beat sets ``link_closing``, which keeps the boundary closed
@@ -185,12 +195,35 @@ Configuration wait after ``hrst``          8 ``hclk``                20.0 ns   2
 Tail of a cut status request               4 ``hclk`` + 3 ``clk``    13.0 ns   12.7 ns
 Status wait after ``rst``                  24 ``clk``                24.0 ns   21.8 ns
 Status snapshot interval, mean             7 ``clk`` + 7 ``hclk``    24.5 ns   23.9 ns
+Status snapshot interval, longest          8 ``clk`` + 8 ``hclk``    28.0 ns   27.3 ns
+Counter lag, longest                       8 ``clk`` + 13 ``hclk``   40.5 ns   39.8 ns
+Status at 0 after ``hresetn`` rises        8 ``clk`` + 8 ``hclk``    28.0 ns   27.3 ns
+``tile_ready`` after ``rst_n`` rises       14 ``clk`` + 8 ``hclk``   34.0 ns   32.7 ns
+``tile_ready`` after both resets rise      7 ``clk`` + 9 ``hclk``    29.5 ns   28.9 ns
 Old count held after a one-cycle ``rst``   28 ``clk`` + 2 ``hclk``   33.0 ns   30.5 ns
 =========================================  ========================  ========  =========
 
-The snapshot interval is a mean: each of the four phases passes a synchronizer in 2.5 cycles of its
-destination on average and takes one more cycle to answer. The last row is the testbench's bound,
-explained below.
+Each of the four phases of a handshake passes a synchronizer in 2.5 cycles of its destination on
+average and at most three, where the first flip-flop settles on the old value, and takes one more cycle
+to answer. A snapshot interval is therefore 7 ``clk`` + 7 ``hclk`` on average and at most 8 ``clk`` + 8
+``hclk``. The longest rows follow from it:
+
+* A counter change that just misses a snapshot travels with the next one, which is sent at most one
+  interval later and reaches the register five ``hclk`` cycles after it is sent (the crossing, the
+  capture and the register), so a read lags the core by at most 8 ``clk`` + 13 ``hclk``.
+* After ``hresetn`` the register file shows 0 until it takes a snapshot, at most one interval after
+  ``hresetn`` rises.
+* While the core is in reset, ``config_request`` keeps ``config_pending`` set, so configuration
+  transfers run back to back and the core drops those that it captures in reset. The last one dropped
+  can be captured at the third ``clk`` edge after ``rst_n`` rises, the next arrives at most 8 ``clk`` + 8
+  ``hclk`` later, and ``tile_ready`` rises three cycles after that (``config_waiting``,
+  ``core_configured``, ``tile_ready``).
+* With both resets released together no transfer runs during ``hrst``. ``hresetn`` is sampled at most
+  one ``hclk`` cycle after it rises, the configuration wait adds 8 ``hclk``, the request is captured
+  within four ``clk`` cycles and ``tile_ready`` rises three cycles later. Where ``rst_n`` rises later
+  than ``hresetn``, the ``rst_n`` row applies from its rise.
+
+The last row is the testbench's bound, explained below.
 
 The core holds a captured configuration until the engine is empty (no open tile in the receiver, no tile
 in the engine) and then applies it in one cycle. While it waits, and while ``config_changing`` is 1, the
@@ -203,7 +236,7 @@ through the handshake. After
 ``rst`` the core has no configuration, so the receiver keeps ``tile_ready`` at 0 until the first one
 arrives, which it applies at once because the engine is empty.
 
-The status source sends continuously, about one snapshot every 25 ns. The core's event pulses (result
+The status source sends continuously, one snapshot every 24.5 ns on average and at most every 28 ns. The core's event pulses (result
 sent, protocol error, overflow) are collected in sticky flags that travel with the next snapshot and set
 the ``IRQ_STATUS`` bits when it is captured. While the core is in reset, a synchronized copy of ``rst``
 clears the register file's copy of the status.
@@ -232,4 +265,11 @@ which a shorter wait breaks.
 The unit testbench does not look at ``config_changing`` or ``register_enable``. The engine's testbench
 does: its ``registers`` and ``bus_reset`` runs start a tile right after a configuration write and its
 read-back and expect the new configuration, and its ``protocol`` run expects NOFIRST beats at full rate
-right after a write of ``CTRL``.
+right after a write of ``CTRL``. The ``protocol`` run also clears ``CTRL.enable`` 0 to 3 cycles after a
+beat 0 that waits behind a configuration write, and offers a beat 0 at 16 offsets from a ``CTRL`` write
+that clears the enable, and requires every tile that the link took to be decoded and the link to stay
+closed after it. It then sends a RESTART 10 to 1,000 ns after a ``SYMBOLOGY_ENABLE`` write, behind
+partial tiles of 1 to 2,000 beats, and expects the new tile's results under the written value. The
+``core_reset`` run places one-cycle ``rst_n`` pulses across the hand-off of a tile's first result, from
+10 cycles before its header to 4 after, and its result monitor takes any beat without ``res_first``
+outside a packet as an error.

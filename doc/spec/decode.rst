@@ -159,7 +159,10 @@ text. Interpretation follows the current code set:
 * Code set B: 0 to 95 give ASCII 32 to 127.
 * Code set C: 0 to 99 give two digits.
 * CODE A, CODE B and CODE C (101, 100, 99 as the set defines them) switch the set, SHIFT (98 in sets A
-  and B) reads the next value in the other of A and B, and FNC2 to FNC4 produce no character.
+  and B) reads the next value in the other of A and B, and FNC2 and FNC3 (97, 96) produce no character.
+* FNC4 (101 in set A, 100 in set B, also after SHIFT) ends the reading, and the symbol is rejected. FNC4
+  moves characters into the upper half of ISO/IEC 8859-1 (ISO/IEC 15417), which a 7-bit result can't
+  carry. The check character is never interpreted, so a check value of 100 or 101 is read as usual.
 * FNC1 (102) produces no character as the first value after the start. Anywhere later, in any code set
   and after SHIFT, it produces GS (ASCII 29, 0x1D) like a one-character value of set A or B, and it
   uses up a SHIFT as any value does.
@@ -168,7 +171,7 @@ The check is :math:`(v_0 + \sum_{i \ge 1} i\,v_i) \bmod 103`, :math:`v_0` being 
 products are formed in a four-stage pipeline beside the state machine (the product, a fold using
 :math:`128 \equiv 25 \pmod{103}`, the subtraction of a multiple of 103, and the accumulation), well
 within the six elements until the next value. At the stop, the sum so far must equal the check character. A symbol with
-more than 31 values after the start, more than 30 characters or no character at all is rejected.
+more than 31 values after the start, more than 30 characters, an FNC4 or no character at all is rejected.
 
 FNC1 as a separator
 ~~~~~~~~~~~~~~~~~~~
@@ -502,6 +505,11 @@ result in its ``README.rst``. The ``symbologies``, ``orientations`` and ``worklo
 before its result. After each pulse comes a tile with the same label on lines that are 12 pixels apart,
 or with the same characters without FNC1, which must give its packet with its own mark, and the counters
 and STATUS are compared.
+
+The ``fnc1`` run ends with four tiles that the testbench draws itself, every row the same Code 128
+symbol at 1.5 pixels a module: START B, FNC4, 'Z' and START A, FNC4, 'Q', which must give no packet, and
+the same symbols without FNC4, which must give "Z" and "Q". The model's tests read FNC4 in both sets,
+after SHIFT and as the last data value, and check values of 100 and 101.
 
 Three more unit testbenches were written for the mutants that the engine's testbench does not catch.
 They run in ``make test-units``, each on the real RTL and on copies with the patches of

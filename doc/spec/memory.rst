@@ -77,6 +77,11 @@ behind it. The oldest sample in the queue goes to pixel select once the filled b
 set, and then through the two resampler stages to the output flip-flops. Samples outside the tile need
 no words and pass straight through with ``sample_in_tile`` = 0 and value 0.
 
+The fractions ``fx`` and ``fy`` are the top four fraction bits (bits [9:6]) of the sample's x and y.
+With ``p00``, ``p10`` the pixels of row ``yi`` at columns ``xi`` and ``xi + 1``, and ``p01``, ``p11``
+those of row ``yi + 1``, the resampler forms ``t = p00 (16 - fx) + p10 fx`` and
+``b = p01 (16 - fx) + p11 fx`` along x, and the sample is ``(t (16 - fy) + b fy + 128) >> 8`` along y.
+
 The cycles of one word, from the request register to the sample, when nothing collides:
 
 .. list-table::
