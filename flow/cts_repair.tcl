@@ -124,8 +124,9 @@ puts "Clock tree: $::env(CLOCK_ROOT_PAD) $::env(CLOCK_ROOT_PAD_CELL) ahead of th
 # and read it: the earliest level within 25 ps before and 20 ps after that mean, or failing that the
 # closest. Early is preferred because every picosecond that the macro's clock comes before its input
 # registers' is one less of hold to buffer at its inputs, while its inputs' setup has most of a cycle.
-# The bounds keep the macro within the tree's skew (-max_skew 25) once routed; routed clock pins
-# came 3 to 5 ps later against their registers than estimated here.
+# The bounds keep the macro within the 25 ps SRAM tap window of the clock check once routed, which is
+# tighter than the tree's -max_skew of 40 ps in base and narrow and equal to the grade's 25 ps. Routed
+# clock pins came 3 to 5 ps later against their registers than estimated here.
 set taps {}
 foreach entry $::sram_gates {
     lassign $entry inst gate root

@@ -23,7 +23,8 @@ set interfaces {
     hclk {{AHB, south} {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq}}
 }
 
-# Skew bound of the clock tree builder (-max_skew in flow/config.mk)
+# SRAM tap window, tighter than the tree builder's -max_skew of 40 ps in base and narrow and equal to
+# the grade's 25 ps
 set sram_skew_bound 25
 
 # Reference for the mean arrival at the port registers of clk, in ps at this corner, and the window
