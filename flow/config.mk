@@ -78,13 +78,14 @@ export PRE_RESIZE_TCL = flow/scan_buffers.tcl
 # limit of 25 ps that reserve made it balance with two more levels, which put the port registers of
 # the release 2.0 netlist 30 to 44 ps later than the SoC balances each slot to. At 40 ps the tree is
 # two levels shallower, with 28 ps of skew, and CLOCK_ROOT_PAD buffers ahead of its root then set the
-# insertion at the port registers of each product (flow/cts_repair.tcl): none for the base, which lands
-# 11 ps early at SS, and one of about 25 ps for the narrow revision (run 20).
+# insertion at the port registers of each product (flow/cts_repair.tcl), one of about 25 ps at SS in
+# the base and the narrow revision. Without it the base's port registers landed 28.6 ps early at SS
+# on the netlist of the mended RTL (run 23).
 export PRE_CTS_TCL            = flow/cts_prepare.tcl
 export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
                                 -root_buf BUFx12_ASAP7_75t_L -max_skew 40
 export CLOCK_ROOT_PAD_CELL    = BUFx4_ASAP7_75t_L
-CLOCK_ROOT_PAD_base          ?= 0
+CLOCK_ROOT_PAD_base          ?= 1
 CLOCK_ROOT_PAD_narrow        ?= 1
 export CLOCK_ROOT_PAD        ?= $(CLOCK_ROOT_PAD_$(REVISION))
 export CLOCK_TAP_BUFFER       = BUFx4_ASAP7_75t_L

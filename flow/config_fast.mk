@@ -23,8 +23,9 @@ export LINK_BEAT_BUFFER ?= BUFx2_ASAP7_75t_L
 
 # Clock tree. At 0.909 ns the tile link has no room for the hold buffers that a skew of 30 to 40 ps
 # brings to its control registers, so the grade keeps a skew limit of 25 ps. The trunk is SLVT, which
-# keeps the tree as short as the 40 ps limit does for the 1.0 GHz revisions, and one buffer ahead of
-# the root puts the grade's port registers at the narrow slot's insertion.
+# keeps the tree as short as the 40 ps limit does for the 1.0 GHz revisions. On the netlist of the
+# mended RTL the tree alone puts the grade's port registers at the narrow slot's insertion, where a
+# buffer ahead of the root had put them 20.3 ps late at FF (run 23).
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
                   -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL -max_skew 25
-CLOCK_ROOT_PAD_fast ?= 1
+CLOCK_ROOT_PAD_fast ?= 0
