@@ -216,3 +216,21 @@ against; the whole sign-off run of run 05 (``--record``) wrote the base revision
      - 0
      - 0 (sampled windows)
      - 12,460 / 12,215 / 12,368
+   * - :doc:`23 mends <2026-12-23-23-mends>`
+     - ``b1f9091``
+     - RTL mends (link enable, RESTART under a new configuration, ``res_valid`` in reset, Code 128 FNC4) with bench cases that fail before them; three products laid out anew, root pad moved (base one, grade none); a whole sign-off run of each with ``--record``: SIGNOFF PASS, 29 passed each
+     - +63.8 / +50.6 / +9.1 (sign-off)
+     - 0
+     - +8.2 / +11.9 / +9.5 FF (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - 12,420 / 12,207 / 12,356
+   * - :doc:`24 release <2026-12-23-24-release>`
+     - ``b1f9091``
+     - ``make release-signoff`` in a clean clone: SIGNOFF PASS under the release bars for base, narrow and grade fast (30 checks each), 22 of 22 steps in 89 minutes; DEFs of run 23 byte for byte
+     - +63.8 / +50.6 / +9.1 (sign-off)
+     - 0
+     - +8.2 / +11.9 / +9.5 FF (sign-off)
+     - 0
+     - 0 (sampled windows)
+     - 12,420 / 12,207 / 12,356
