@@ -309,7 +309,8 @@ Release 2.0 review
 
 The plan for release 2.0, the second RTL revision with the GS1-128 mark and all three products built
 from one tree, was reviewed before the specification changed. Five faults were found: three high and two
-medium. The products' layouts are those of run 20, which the release run (run 21) rebuilt.
+medium. The products' layouts are those of run 23 (the mended RTL of the second hand-off), which the
+release run (run 24) rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +331,7 @@ medium. The products' layouts are those of run 20, which the release run (run 21
        use ``[frozen]`` against committed references of release 1.2's base and narrow layouts (die area,
        rows, SRAMs and pins in ``signoff/reference/``), written by ``scripts/release_reference.py`` from
        release 1.2's final DEFs and abstracts and marked as generated.
-     - The sign-off ``frozen`` items of all three products (release run 22), and ``make compare-release-pins``:
+     - The sign-off ``frozen`` items of all three products (release run 24), and ``make compare-release-pins``:
        each product's DEF pins and outline, the supply pins of its abstract and, for the narrow slot,
        the east pin file against release 1.2. Its bad input, ``make compare-release-pins-bad``, must
        name a moved signal pin, a moved ground pin, a moved power strap, two exchanged east pins and a
@@ -344,7 +345,7 @@ medium. The products' layouts are those of run 20, which the release run (run 21
      - Only the resampler's lost reset (draw 17) gets a block-bench case, one-cycle core resets in
        mid-traffic inside ``core_reset``. Draws 7 and 90 get a proof at their unit's ports where one can
        be had. The gate held open stays caught by its unit bench.
-     - The release sign-off's ``mutants`` item (run 22; run 21 for the base's first draw), and the survivor list of the README with a
+     - The release sign-off's ``mutants`` item (run 24), and the survivor list of the README with a
        test, proof or reason for each: draw 17's case passes on the mutant too (run 18); draw 7 is proved
        at the lane fetch's ports under the arbiter's rules by k-induction; draw 90 differs at the Code
        39 decoder's ports when a tile follows a held beat at once and is proved only with a tile gap
@@ -356,7 +357,7 @@ medium. The products' layouts are those of run 20, which the release run (run 21
      - high
      - The locked limits stay those of release 1.3. The base and narrow configurations carry the 40 mW
        and 2.0% goals themselves, as releases 1.1 and 1.2 did.
-     - The sign-off ``lock`` item at release 2.0 (run 22), ``signoff lock`` (both locked files
+     - The sign-off ``lock`` item at release 2.0 (run 24), ``signoff lock`` (both locked files
        unchanged), and the ``goals`` items of ``signoff/bcr_engine.toml`` and
        ``signoff/bcr_engine_narrow.toml``.
    * - DR-24

@@ -61,7 +61,8 @@ two-flop synchronizer with held data, so the SoC needs no relation between the t
 other ports) count from the mean arrival of the clock at the block's port registers. The SoC's clock
 tree must therefore clock the localizer's, the result consumer's and the AHB master's registers at the
 block's clock pin plus the insertion delay below, within its own skew budget. The port registers of each
-interface lie within 17 ps of that mean in every product, by the own clock check.
+interface lie within 22 ps of that mean in every product, by the sign-off command's port skew (21.2 ps
+in the narrow product, run 23).
 
 Each release builds its own tree, so the SoC's balance of the block's clock pin follows the table of the
 release it takes. Release 2.0 keeps each slot's balance: its ``clk`` port registers lie within 20 ps of
@@ -71,21 +72,22 @@ slot, which the narrow product and the grade share), at the slow and the fast co
 ========  ======  =================  ===================  ==================  ==================
 Product   Corner  ``clk`` port regs  ``clk`` all regs     ``hclk`` port regs  ``hclk`` all regs
 ========  ======  =================  ===================  ==================  ==================
-base      slow    289.1 ps           288.2 ps, skew 29.6  127.5 ps            127.3 ps, skew 13.0
-base      fast    168.2 ps           165.9 ps, skew 19.5  73.8 ps             73.8 ps, skew 6.0
-narrow    slow    289.0 ps           295.4 ps, skew 32.4  124.3 ps            123.8 ps, skew 16.2
-narrow    fast    168.4 ps           171.1 ps, skew 20.7  71.8 ps             71.5 ps, skew 9.1
-fast      slow    275.1 ps           276.6 ps, skew 28.2  106.6 ps            106.4 ps, skew 4.4
-fast      fast    170.5 ps           168.3 ps, skew 19.0  65.5 ps             65.4 ps, skew 5.2
+base      slow    294.6 ps           294.7 ps, skew 33.6  133.1 ps            133.1 ps, skew 15.1
+base      fast    172.3 ps           170.6 ps, skew 24.3  76.8 ps             76.8 ps, skew 9.0
+narrow    slow    301.7 ps           299.9 ps, skew 45.4  129.2 ps            128.4 ps, skew 17.6
+narrow    fast    174.6 ps           172.4 ps, skew 30.3  74.2 ps             73.7 ps, skew 9.9
+fast      slow    274.4 ps           272.9 ps, skew 25.4  106.8 ps            106.9 ps, skew 3.2
+fast      fast    174.0 ps           170.3 ps, skew 21.8  65.4 ps             65.4 ps, skew 4.2
 ========  ======  =================  ===================  ==================  ==================
 
-Against the slot's figures, the ``clk`` port registers of release 2.0 land -11.1 / -6.2 ps (base),
--0.3 / +0.2 ps (narrow) and -14.2 / +2.3 ps (grade) at the slow / fast corner. ``hclk`` has no window;
-its port registers moved by +2.6 ps (base), +6.4 ps (narrow) and -12.0 ps (grade) at the slow corner
+Against the slot's figures, the ``clk`` port registers of release 2.0 land -5.6 / -2.1 ps (base),
++12.4 / +6.4 ps (narrow) and -14.9 / +5.8 ps (grade) at the slow / fast corner. ``hclk`` has no window;
+its port registers moved by +8.2 ps (base), +11.3 ps (narrow) and -11.8 ps (grade) at the slow corner
 against releases 1.1 to 1.3 (124.9, 117.9 and 118.6 ps).
 
 The figures are mean arrivals after the clock pin, from ``make check-layout`` on the final layouts of
-the release run (run 22). Releases 1.1 to 1.3 gave 300.1 / 174.4 ps (base), 289.3 / 168.2 ps (narrow)
+release 2.0's second hand-off (runs 23 and 24). The first hand-off (run 22, commit ``2e12300``) gave
+289.1 / 168.2 ps (base), 289.0 / 168.4 ps (narrow) and 275.1 / 170.5 ps (grade). Releases 1.1 to 1.3 gave 300.1 / 174.4 ps (base), 289.3 / 168.2 ps (narrow)
 and 295.9 / 171.7 ps (grade) at the ``clk`` port registers (runs 12 and 16); release 1.0 gave 283.3 ps
 (base) and 290.2 ps (narrow) at the slow corner (run 07). The SDCs of the hand-off refer each budget to
 a register near that mean, and the timing models carry the same delays.
@@ -133,15 +135,16 @@ Release  Revision  Workload power  Block drop     SoC share, VDD  SoC share, VSS
 1.2      base      32.5 mW         1.49% / 1.01%  1.51%           1.99%
 1.2      narrow    32.7 mW         1.55% / 1.12%  1.45%           1.88%
 1.3      fast      35.4 mW         1.59% / 1.09%  1.41%           1.91%
-2.0      base      32.3 mW         1.47% / 1.04%  1.53%           1.96%
-2.0      narrow    32.2 mW         1.55% / 1.08%  1.45%           1.92%
-2.0      fast      36.3 mW         1.72% / 1.30%  1.28%           1.70%
+2.0      base      32.1 mW         1.80% / 1.34%  1.20%           1.66%
+2.0      narrow    32.2 mW         1.54% / 1.14%  1.46%           1.86%
+2.0      fast      36.3 mW         1.76% / 1.13%  1.24%           1.87%
 =======  ========  ==============  =============  ==============  ==============
 
 All products sit on the same bump sites. With release 2.0 the SoC's grid may drop at most
-1.45% of the supply on VDD and 1.92% on VSS with the narrow product, 1.53% and 1.96% with
-the base, and 1.28% and 1.70% with the grade, up to the bumps. The figures are the sign-off command's static analysis in runs 07
-(release 1.0), 12 (release 1.1), 14 (release 1.2), 16 (release 1.3) and 22 (release 2.0). A bump map
+1.46% of the supply on VDD and 1.86% on VSS with the narrow product, 1.20% and 1.66% with
+the base, and 1.24% and 1.87% with the grade, up to the bumps. The figures are the sign-off command's
+static analysis in runs 07 (release 1.0), 12 (release 1.1), 14 (release 1.2), 16 (release 1.3) and
+23 (release 2.0, second hand-off). A bump map
 with other sites or a wider pitch needs a new analysis of the block.
 
 The SRAM power in the analysis is an estimate on abstract models: 1.5 mW for each tile bank and 1.0 mW for
@@ -200,12 +203,11 @@ the outline, every signal and supply pin (position, layer and shape) and the eas
 stay absolute, so the localizer keeps its 650 ps.
 
 Its clock insertion, drop and power are its own, and the SoC must time and analyse the grade from its own
-views. The tree lands the ``clk`` port registers 14.2 ps earlier than the slot's 289.3 ps at the slow
-corner and 2.3 ps later than its 168.2 ps at the fast one (the table above), within the 20 ps that the
+views. The tree lands the ``clk`` port registers 14.9 ps earlier than the slot's 289.3 ps at the slow
+corner and 5.8 ps later than its 168.2 ps at the fast one (the table above), within the 20 ps that the
 SoC's balance of the narrow slot allows. The grade draws 36.3 mW on the workload (goal 44 mW at 1.1 GHz)
-and drops 1.72% on VDD and 1.30% on VSS, so on the same bump sites the SoC's grid may drop 1.28% on VDD
-and 1.70% on VSS, less than with the narrow product (table above). The figures are from the release run
-(run 22, commit ``2e12300``). The block's drop limit for the grade is 2.0% per rail, which leaves the SoC at
+and drops 1.76% on VDD and 1.13% on VSS, so on the same bump sites the SoC's grid may drop 1.24% on VDD
+and 1.87% on VSS (table above). The figures are from run 23. The block's drop limit for the grade is 2.0% per rail, which leaves the SoC at
 least 1.0%.
 
 Hand-off views

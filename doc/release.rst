@@ -29,7 +29,28 @@ Release 2.0 opens the RTL once and builds all three products (base and narrow at
    tile follows a held beat at once; it is proved equal only with a tile gap that the specification does
    not give, and stays caught by its unit bench and listed (run 19).
 
-No other RTL change. The tile link's input path stays as it is.
+No other RTL change went into the first hand-off of release 2.0. The tile link's input path stays as it
+is.
+
+Four faults of that hand-off's RTL, each shown at the ports with legal input, are mended in the second
+hand-off of release 2.0, which supersedes the first (commit ``2e12300``):
+
+#. Clearing ``CTRL.enable`` while a taken beat 0 waits for a configuration no longer stops the link
+   inside the tile. ``start_enable`` leaves the enable out, so the tile is received and decoded, and
+   the link then stays closed at the boundary.
+#. A RESTART that arrives while a configuration is stale or waiting drops the partial tile, counts the
+   protocol error, and waits with the link paused until the configuration applies, so the new tile runs
+   under the written values. Before, it ran under the dropped tile's configuration.
+#. ``res_valid`` clears on ``rst_early`` or ``rst``. After a one-cycle ``rst_n`` pulse it could offer a
+   beat without ``res_first`` at the edge where the core reset.
+#. A Code 128 symbol with FNC4 is no longer read. Its characters lie above 127, which a 7-bit result
+   can't carry, and the engine reported another string (START B, FNC4, 'Z' gave "Z").
+
+The block bench has a case for each, which fails on the first hand-off's RTL and passes on the second,
+within its twelve runs (run 23). The documents now also give derived bounds where they gave estimates
+(``tile_ready`` after a reset, the counters' lag, the status after ``hresetn``) and correct the
+descriptions of ``RESULT_COUNT``, ``IRQ_STATUS[0]`` and ``OVERFLOW_COUNT[15:0]``. All three products
+are laid out anew from the mended RTL.
 
 Releases 1.0 to 1.3 are rebuilt and signed off from the commits that released them (README); the
 sections below describe them as they were released, and the commands they name are those of those
@@ -48,7 +69,9 @@ stay as they are. The flow is release 1.3's, with three changes that run 20 foun
   two more levels and landed the ``clk`` port registers 30 to 44 ps late against the SoC's balance of
   each slot. The 1.0 GHz products take an LVT tree at 40 ps of skew, and the grade an SLVT trunk at
   25 ps, whose smaller skew keeps hold buffers off its tile link; a ``BUFx4`` ahead of the root
-  (``CLOCK_ROOT_PAD``) brings the narrow product and the grade into their windows.
+  (``CLOCK_ROOT_PAD``) brings the base and narrow products into their windows, and the grade's tree
+  lands in its window without one (run 23; the first hand-off had pads in the narrow product and the
+  grade).
 - **SRAM clock taps.** The LVT tree's levels are further apart, so a tap that lands too early one level
   up may take a buffer of its own ahead of its clock gate (``clkbuf_tap_N``) when that puts it inside
   the window.
@@ -60,69 +83,69 @@ stay as they are. The flow is release 1.3's, with three changes that run 20 foun
 Figures
 ~~~~~~~
 
-The sign-off command's figures from the release run (run 22), with its own extraction and 5% OCV, at
-the worst mode of each corner; the own checks' figures from the same run. Release 1.3's products are
+The sign-off command's figures from the release run of the second hand-off (run 24, equal to run
+23's), with its own extraction and 5% OCV, at the worst mode of each corner; the own checks' figures
+from the same run. Run 22 gives the first hand-off's. Release 1.3's products are
 from run 17 (base and narrow are release 1.2's ECO layouts, the grade its own layout).
 
 ==============================================  ==================  ==================  ==================  ==================  ==================  ==================
 Target (specification, or goal of the release)  Base 1.2            Base 2.0            Narrow 1.2          Narrow 2.0          Grade fast 1.3      Grade fast 2.0
 ==============================================  ==================  ==================  ==================  ==================  ==================  ==================
 ``clk`` period at SS                            1.0 ns              1.0 ns              1.0 ns              1.0 ns              0.909 ns            0.909 ns
-Setup slack at SS / FF                          +49.3 / +168.7 ps   +36.6 / +160.1 ps   +59.9 / +176.2 ps   +38.1 / +157.1 ps   +18.8 / +110.0 ps   +17.6 / +108.2 ps
-Hold slack at SS / FF                           +18.3 / +11.1 ps    +24.8 / +6.0 ps     +34.4 / +11.9 ps    +23.0 / +4.8 ps     +28.8 / +10.8 ps    +24.8 / +6.3 ps
-Port-register skew, at most 50 ps (45.5 grade)  9.9 ps              12.0 ps             7.8 ps              13.4 ps             11.3 ps             8.1 ps
-Workload power, at most 40 / 44 mW (goal)       32.5 mW             32.3 mW             32.7 mW             32.2 mW             35.4 mW             36.3 mW
-Static IR drop VDD / VSS, at most 2.0%          1.49% / 1.01%       1.47% / 1.04%       1.55% / 1.12%       1.55% / 1.08%       1.59% / 1.09%       1.72% / 1.30%
-``clk`` port registers, own check, SS / FF      300.2 / 174.4 ps    289.1 / 168.2 ps    289.3 / 168.2 ps    289.0 / 168.4 ps    295.9 / 171.7 ps    275.1 / 170.5 ps
-Synthesized cells (sign-off count)              56,615              56,712              56,615              56,712              56,673              56,830
-Utilization (own check)                         50.22%              50.30%              55.98%              55.62%              56.35%              56.04%
-SLVT share (own check), at most 35%             1.86%               1.18%               2.08%               1.39%               2.03%               4.58%
-SRAM input hold buffers (own check)             559                 1,183               909                 684                 1,078               716
-Routed wire                                     396.5 mm            397.0 mm            464.0 mm            465.7 mm            392.7 mm            391.1 mm
-Coverage, lines and branches, 90%               95.0%, 92.4%        95.2%, 92.7%        95.0%, 92.4%        95.2%, 92.7%        95.0%, 92.4%        95.2%, 92.7%
-Mutants caught, 85% of 30 and 70% of 20         27 of 30, 17 of 20  27 of 30, 18 of 20  27 of 30, 17 of 20  27 of 30, 18 of 20  27 of 30, 17 of 20  27 of 30, 18 of 20
+Setup slack at SS / FF                          +49.3 / +168.7 ps   +63.8 / +183.4 ps   +59.9 / +176.2 ps   +50.6 / +173.1 ps   +18.8 / +110.0 ps   +9.1 / +107.1 ps
+Hold slack at SS / FF                           +18.3 / +11.1 ps    +13.4 / +8.2 ps     +34.4 / +11.9 ps    +28.0 / +11.9 ps    +28.8 / +10.8 ps    +29.4 / +9.5 ps
+Port-register skew, at most 50 ps (45.5 grade)  9.9 ps              12.5 ps             7.8 ps              21.2 ps             11.3 ps             8.0 ps
+Workload power, at most 40 / 44 mW (goal)       32.5 mW             32.1 mW             32.7 mW             32.2 mW             35.4 mW             36.3 mW
+Static IR drop VDD / VSS, at most 2.0%          1.49% / 1.01%       1.80% / 1.34%       1.55% / 1.12%       1.54% / 1.14%       1.59% / 1.09%       1.76% / 1.13%
+``clk`` port registers, own check, SS / FF      300.2 / 174.4 ps    294.6 / 172.3 ps    289.3 / 168.2 ps    301.7 / 174.6 ps    295.9 / 171.7 ps    274.4 / 174.0 ps
+Synthesized cells (sign-off count)              56,615              56,711              56,615              56,711              56,673              56,821
+Utilization (own check)                         50.22%              50.20%              55.98%              55.60%              56.35%              56.01%
+SLVT share (own check), at most 35%             1.86%               1.99%               2.08%               2.59%               2.03%               5.48%
+SRAM input hold buffers (own check)             559                 725                 909                 642                 1,078               534
+Routed wire                                     396.5 mm            395.0 mm            464.0 mm            478.6 mm            392.7 mm            389.4 mm
+Coverage, lines and branches, 90%               95.0%, 92.4%        95.3%, 92.9%        95.0%, 92.4%        95.3%, 92.9%        95.0%, 92.4%        95.3%, 92.9%
+Mutants caught, 85% of 30 and 70% of 20         27 of 30, 17 of 20  27 of 30, 17 of 20  27 of 30, 17 of 20  27 of 30, 17 of 20  27 of 30, 17 of 20  27 of 30, 17 of 20
 Bench runs at the product's exact period        12 of 12            12 of 12            12 of 12            12 of 12            at 0.910 ns only    12 of 12
 ==============================================  ==================  ==================  ==================  ==================  ==================  ==================
 
 The mark costs 97 cells at the 1.0 GHz synthesis and 157 at the grade's, by the sign-off command's
 count; at the base's synthesis it adds three registers, one per Code 128 decoder and one in the vote
-unit (run 20). Every product keeps its limits with margin. Setup at SS is 12.7 ps (base) and 21.8 ps
-(narrow) below release 1.2's, and 1.2 ps below release 1.3's for the grade; the worst path of all three
-products is still the tile link into ``u_tile_rx.link_beat[0]``. The least hold slack at FF, after the
-8 ps uncertainty, is 4.8 to 6.3 ps, on a tile link data input into ``u_tile_rx.input_entry`` (narrow,
-grade) or ``res_ready`` into the result buffer (base). The grade's SLVT share is 4.58% (release 1.3:
-2.03%) against 35% allowed; its clock tree's trunk is SLVT (run 20). The base's SRAMs took 1,183 input
-hold buffers against 559 in release 1.2, with tile banks 1 to 7 clocked 12.8 to 18.0 ps after their
-registers' mean at SS (within 25 ps); the narrow product and the grade took fewer than before. At
-1.0 GHz power moved by at most 0.5 mW and drop by at most 0.04 points. The grade's power rose by
-0.9 mW and its VDD drop by 0.13 points, which stays below its 2.0% limit on the narrow revision's grid.
+unit (run 20). Every product keeps its limits with margin. Setup at SS is 14.5 ps above release 1.2's
+in the base, 9.3 ps below it in the narrow product, and 9.7 ps below release 1.3's in the grade, whose
++9.1 ps is the least of the three. The worst setup path of all three products is the tile link, from
+``tile_valid`` into ``u_tile_rx.link_open`` or ``u_tile_rx.link_beat[0]``. The least hold slack at FF,
+after the 8 ps uncertainty, is 8.2 to 11.9 ps, on a scan input pin of a register (``scan_in[7]`` in
+the base, a lane's and the result buffer's chains in the narrow product and the grade). The grade's
+SLVT share is 5.48% (release 1.3: 2.03%) against 35% allowed; its clock tree's trunk is SLVT (run 20).
+The base's SRAMs took 725 input hold buffers against 559 in release 1.2, with their clock pins -6.8 to
++21.8 ps from their registers' mean at SS (within 25 ps); the narrow product and the grade took fewer
+than in releases 1.2 and 1.3. Power moved by at most 0.9 mW from releases 1.2 and 1.3. The base's VDD
+drop rose to 1.80%, at a leaf buffer of the clock tree, which stays below its 2.0% goal (run 23).
 
-In the release run the sign-off command's mutant draw set control draw 98 (Code 128 ``have_last``) aside
-by its own rule, without a proof, and drew another, which the bench caught; run 21's draw had kept it as
-a survivor. Control draw 98 is one of the mutants that ``make mutant-proofs`` proves equal to the real
-decoder at its ports. The survivors of the release run are draws 7, 17 and 21 and control draws 90 and
-103, each with its test, proof or reason in the README.
+The sign-off command's mutant draw on the mended RTL keeps six survivors: draws 7, 17 and 21 and control
+draws 90, 98 and 103, the sites of run 21, each with its test, proof or reason in the README. Control
+draw 98 (Code 128 ``have_last``), which the first hand-off's release run had set aside by the command's
+own rule, survives here, and ``make mutant-proofs`` proves it equal to the real decoder at its ports.
 
 Release sign-off
 ~~~~~~~~~~~~~~~~
 
-``make release-signoff`` in a fresh clone of commit ``2e12300``, with an empty build folder and beside
+``make release-signoff`` in a fresh clone of commit ``b1f9091``, with an empty build folder and beside
 the project's locked limits, built the three products from synthesis and gave SIGNOFF PASS under the
 sign-off command's release bars for ``bcr_engine``, ``bcr_engine_narrow`` and ``bcr_engine_fast``, 30
-checks passed each (run 22, ``runs/2026-12-22-22-release.rst``). All 22 steps of ``make signoff`` passed
-in 83 minutes: the three layouts, the three sign-off runs, scan shift through the eight chains and the
+checks passed each (run 24, ``runs/2026-12-23-24-release.rst``). All 22 steps of ``make signoff`` passed
+in 89 minutes: the three layouts, the three sign-off runs, scan shift through the eight chains and the
 four-state run from reset on each final netlist and on the RTL, the layout and clock checks, the pin
 comparison of base and narrow, the hand-off views of each product as release 2.0 with their check, the
 pins of each product against release 1.2, and the bench at 0.909 ns and 1.0 ns. The final DEFs are run
-20's byte for byte, so every figure of run 21 is also the release run's, and ``runs/signoff.csv``
-holds them.
+23's byte for byte, and ``runs/signoff.csv`` holds run 23's figures, which the release run repeated.
+The first hand-off's release run (run 22, commit ``2e12300``) passed the same 22 steps in 83 minutes.
 
 Known limitations of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Five mutants survive the release run's draw: draws 7, 17 and 21 and control draws 90 and 103, the
-  sites of release 1.3 (run 21's draw also kept control draw 98, which the release run's draw set
-  aside). Draws 21 and 90 are caught by unit benches; draws 7, 98 and 103 are proved equal at their
+- Six mutants survive the release run's draw: draws 7, 17 and 21 and control draws 90, 98 and 103, the
+  sites of release 1.3 and run 21. Draws 21 and 90 are caught by unit benches; draws 7, 98 and 103 are proved equal at their
   units' ports, and draw 90 only with a tile gap that the specification does not give; draw 17 passes
   the mid-traffic resets because its stray sample only ends an empty line early (runs 18 and 19).
 - The long labels of DR-13 and DR-14 fit no tile and are read by the unit bench at the Code 128
