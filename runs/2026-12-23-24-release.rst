@@ -154,5 +154,14 @@ mutant-proofs`` proves it equal to the real decoder at its ports on the mended R
 What was not run
 ----------------
 
-The CI suite was not part of the release run; ``.ci/run`` ran in a fresh clone of ``b1f9091`` with
-``env -i`` and an empty HOME (the README's status gives its result).
+The CI suite was not part of the release run. ``.ci/run`` in a fresh clone of ``b1f9091`` with
+``env -i`` and an empty HOME failed one of its 21 steps, the FNC1 unit bench, whose reverse patches to
+release 1.1 no longer applied to the Code 128 decoder and the model after the FNC4 mend::
+
+    1 out of 2 hunks FAILED -- saving rejects to file rtl/bcr_dec_code128.sv.rej
+    FAIL: release_1_1.patch does not apply to the tree
+
+Commit ``6b889a0`` moved the patches' context to the new lines and changed nothing else; in a fresh
+clone of it ``.ci/run`` passed all 21 steps in 21 minutes (1,278 s), the sign-off function group being
+the longest lane (20 minutes with the bench's larger runs). ``make signoff`` does not run that bench,
+so the release run stands for ``6b889a0``.
